@@ -1,0 +1,204 @@
+Design Review
+=============
+
+The plan of ``rbf_slice`` was reviewed before any design work: an eight-channel
+polyphase receive beamformer slice with one 512x32 SRAM per channel, two lines
+summed into a 24-bit partial-sum chain, and a register port on its own clock.
+The reviewers had only the requirements and the plan, and each finding below
+comes with the case that breaks the plan. Every fix was made in the plan and
+then carried into the specification. No requirement was eased.
+
+Bench runs are named by their plusargs, as listed in ``design.json``. Checks of
+the ``signoff`` command are named by their check name.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - Chain head with pos0 = 2.0 and rate 1.0. A window primed at ``adc_start``
+       holds samples 0 to 5 when only 0 and 1 are written, so outputs 0 to 4
+       use samples from 1,024 earlier.
+     - serious
+     - The window is primed in the periods just before the read for output 0
+       and never before the newest sample it needs is written. The
+       specification derives the minimum LINE_DELAY and the largest lag, and a
+       pointer outside that range sets a sticky status bit.
+     - ``+test=priming``: memory holding a distinct earlier pattern, pos0 from
+       0 to 2, LINE_DELAY at its minimum and one below, every output against
+       the model
+   * - R2
+     - LINE_LENGTH 2,000 with eight slices. A line started after the head's
+       last output cuts the last seven outputs at the chain tail without any
+       flag.
+     - serious
+     - The minimum start spacing is counted at the chain tail. An earlier
+       ``adc_start`` ends the line at once, starts the new one and sets a
+       sticky status bit.
+     - ``+test=spacing``: back-to-back lines at the minimum spacing and one
+       period under it
+   * - R3
+     - pos0 spans two 16-bit registers. An ``adc_start`` between the two writes
+       loads 100.5 instead of 200.5, so one channel is 100 samples off for a
+       whole line.
+     - serious
+     - The commit bit is written last. The active set is copied only when
+       committed, the copy clears the bit, and a write in the clock of the
+       copy lands in the shadow after it.
+     - ``+test=commit``: ``adc_start`` in every clock around a two-word write,
+       committed and not, and in the clock of a write
+   * - R4
+     - Core reset falls after the port's first acknowledge stage has taken the
+       core's acknowledge. ``reg_ack`` rises with cleared read data and the
+       write is lost. A request raised during a port reset is performed.
+     - serious
+     - ``reg_req`` is registered on ``port_clk``. The port front end is held in
+       reset while either reset is asserted and released on ``port_clk``. A
+       request still held after both resets is performed once.
+     - ``+test=handshake_reset +seed=1``: each reset at its minimum length in
+       every core clock of a read and a write handshake
+   * - R5
+     - Slice 1 sees ``adc_valid`` one clock after slice 0. Its own output n
+       reaches the add stage one clock after upstream output n, so every sum
+       from slice 1 on is wrong.
+     - serious
+     - The own tree sum waits in a two-entry buffer until the upstream sum
+       arrives with ``psum_in_valid``. LINE_DELAY is one less than the head's
+       plus the chain position. An empty or full buffer passes or drops a sum
+       and sets a sticky status bit.
+     - ``+test=chain``: upstream phase 0 to 3 clocks off, buffer driven empty
+       and full, with their status bits
+   * - R6
+     - At CHANNELS 9 or 10 the SRAM row is longer than the core. At 7 and 9 the
+       centre falls on an SRAM. Sizing from the area before scan replacement
+       shrinks the core by 0.09 mm2.
+     - serious
+     - CHANNELS is set within 6 to 8 for the MX row, the outline comes from the
+       area after scan replacement, the centre gap is at least 80 um and the
+       others at least 15 um. The floorplan script checks that the row fits.
+     - Floorplan runs at CHANNELS 6, 7 and 8 through macro and pin placement,
+       the CI floorplan check, and ``signoff run --early``
+   * - R7
+     - Inferred clock gates tie their test pin low. A shadow-register gate
+       with a scanned enable stays shut in shift and its chains lose their
+       pattern.
+     - serious
+     - Clock gates are instantiated in the RTL through ``rbf_clock_gate`` with
+       the test enable on ``scan_en``.
+     - Scan shift simulation through all eight chains on the scan netlist, and
+       the CI query that every gate's test enable is on ``scan_en``
+   * - R8
+     - Resynthesising the fan-in of the registers after each apodization
+       multiplier copies about 4,000 cells, against the ECO limit of 300.
+     - serious
+     - A separate truncation stage after the registered full product, kept as
+       its own module. Its ECO cost is counted on a synthesis of the ECO 1
+       patch before RTL freeze, with density headroom at the site.
+     - Synthesis of the ECO 1 patch on the trial netlist, then the ECO 1 script
+       on the first routed database with the ``frozen`` and ``equiv`` checks
+   * - R9
+     - SRAM inputs need 0.85 to 0.91 ns of hold at the slow corner against
+       about 0.3 ns from registers beside the pins, which costs 500 to 900
+       delay cells in the pin strip.
+     - minor
+     - The SRAM clock pins are clocked about 0.7 ns ahead of their registers,
+       which also gives time to the read data.
+     - ``slack`` check at both corners after clock tree synthesis, and the
+       count of hold buffers near the SRAMs in the run record
+   * - R10
+     - A channel far from the pins gets its registered valid two clocks late
+       and captures ``adc_data`` two clocks after it was valid.
+     - minor
+     - ``adc_data`` passes through as many registers as its valid, equal in
+       every channel.
+     - ``+test=random +seed=1``: random ``adc_data`` outside the valid cycles
+   * - R11
+     - A line start latched as a word address makes every pointer read one
+       sample early when sample 0 is odd.
+     - minor
+     - The 10-bit sample address of sample 0 is latched.
+     - ``+test=priming`` and ``+test=random +seed=1``: lines starting on even
+       and odd samples
+   * - R12
+     - The kit's fanout limit of 8 binds clock nets, and the frozen tree allows
+       no new leaf for ECO flops.
+     - minor
+     - Clock leaves at the ECO sites carry at most six sinks.
+     - Leaf fanout report at the ECO sites after clock tree synthesis, and the
+       ``electrical`` check
+   * - R13
+     - 63 south pins in a 56 um gap at two Metal2 tracks each leave no spare.
+     - minor
+     - The centre gap is at least 80 um, with pins on Metal2 and Metal4.
+     - Pin placement log and the CI pin-side check
+   * - R14
+     - Full-size synthesis, timing-driven placement, the early run and 50
+       mutants take well over the 20 minutes that CI aims at.
+     - minor
+     - CI places without the timing-driven and routability-driven modes and
+       runs the mutants beside the flow.
+     - Time of the first full-size CI run, recorded in the run table
+   * - R15
+     - The unit table summed to 34,200 cells, not 31,000.
+     - minor
+     - The table was corrected, and CHANNELS is set from the first placement.
+     - Cell counts of the first synthesis and placement in the run table, and
+       the ``size`` check
+
+Findings on the specification
+-----------------------------
+
+A second round worked through the fixed-point widths, the partial-sum buffer
+and the register port as the plan left them. Each case held, and the
+specification settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - Acceleration with 20 fraction bits drifts by up to 4 samples over 4,096
+       outputs, and 2 samples remain at 8,192 outputs even with the best
+       start values.
+     - serious
+     - ``pos``, rate and acceleration carry at least 28 fraction bits.
+     - ``+test=limits``: a long line against the model at full precision, and
+       ``python3 model/drift.py``: drift under 1/16 sample at 8,192 outputs
+   * - S2
+     - The upstream slice is reset alone just before its last sum of a line.
+       The own sum left in the two-entry alignment buffer shifts every later
+       line, and no status bit shows it.
+     - serious
+     - The alignment buffer is emptied at every line start.
+     - ``+test=chain``: one upstream sum lost, then the following line checked
+       against the model
+   * - S3
+     - Core reset changes ``reg_ack`` and ``reg_rdata`` asynchronously while
+       the sequencer samples them.
+     - serious
+     - Core reset reaches the port front end through a synchronizer on
+       ``port_clk``, and ``reg_rdata`` has no reset.
+     - ``+test=handshake_reset +seed=1``: core reset alone during a read, with
+       ``reg_ack`` and ``reg_rdata`` changing only on ``port_clk`` edges and no
+       partly cleared data while ``reg_ack`` is high
+   * - S4
+     - A port reset during a write can put a wrong value into a core register,
+       because address and data come straight from the pins.
+     - serious
+     - Address, write and data are captured with ``reg_req`` in ``port_clk``
+       registers without reset, which hold while the front end is in reset.
+     - ``+test=handshake_reset +seed=1``: port reset during a write while the
+       pins change, and no core register takes a value that was not written
