@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "full"}]
+set_thread_count $thread_count
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+
+# read the previous stage's database, or the netlist for the first one
+proc open_stage {previous} {
+    global build_dir design
+    read_db $build_dir/$previous/$design.odb
+}
+
+proc save_stage {stage} {
+    global build_dir design
+    file mkdir $build_dir/$stage
+    write_db $build_dir/$stage/$design.odb
+}
+
+# a constraint that names nothing stops the flow
+proc read_constraints {mode} {
+    global flow_dir
+    sta::redirect_string_begin
+    read_sdc [file join $flow_dir .. constraints $mode.sdc]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {[regexp {WARNING STA|Warning:} $messages]} {
+        error "constraints: $mode.sdc names something that does not exist"
+    }
+}
+
+# placement padding lives in the session, so every placing stage sets it again
+proc pad_eco_sites {} {
+    global eco_patterns eco_padding
+    set cells [get_cells -quiet $eco_patterns]
+    set_placement_padding -global -left 0 -right 0
+    if {[llength $cells] > 0} {
+        set_placement_padding -instances $cells -left $eco_padding -right $eco_padding
+    }
+    puts "padding: [llength $cells] cells at the eco sites get $eco_padding sites on each side"
+}

@@ -1,0 +1,78 @@
+# kit
+set design rbf_slice
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir $kit_dir/sg13g2_stdcell
+set sram_dir $kit_dir/sg13g2_sram
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+
+set tech_lef $cell_dir/lef/sg13g2_tech.lef
+set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+set sram_lef $sram_dir/lef/$sram_master.lef
+set slow_libs [list \
+    $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# the clock gates are instantiated by hand, and the probe and hold cells serve no logic
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set thread_count 8
+
+# synthesis
+set channels 8
+set abc_script [file join [file dirname [info script]] abc.script]
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6
+set core_period_ps 8333
+
+# scan replacement
+set scan_flops {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_chains 8
+set port_chain 7
+
+# floorplan
+set utilization 0.46
+set utilization_tolerance 0.02
+set aspect_ratio 5.0
+set core_margin 7.56
+set site CoreSite
+set sram_orientation MX
+set centre_gap_min 80.0
+set side_gap_min 15.0
+set sram_halo 2.0
+set sram_channel_pattern {([0-9]+)}
+
+# pins
+set pin_pitch 1.68
+set south_pin_layers {Metal2 Metal4}
+set north_pin_layer Metal2
+set side_pin_layer Metal3
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 10.0
+set strap_pitch 75.6
+set sram_strap_layer Metal5
+set sram_strap_width 2.4
+set sram_strap_pitch 20.0
+
+# routing layers
+set signal_bottom_layer Metal2
+set signal_top_layer Metal5
+set clock_bottom_layer Metal3
+
+# placement
+set place_density 0.62
+set eco_padding 4
+set eco_patterns {*trunc* *psum*add*}
