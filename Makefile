@@ -75,12 +75,12 @@ check-floorplan:
 # each bad case must make the check fail
 check-floorplan-bad:
 	for case in tests/cases/floorplan_*.tcl; do \
-		if STAGE=$(AUDIT_STAGE) SETTINGS=flow/settings.tcl CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl \
-			> $(BUILD)/$(AUDIT_STAGE)/check_$$(basename $$case .tcl).log 2>&1; then \
+		log=$(BUILD)/$(AUDIT_STAGE)/check_$$(basename $$case .tcl).log; \
+		if STAGE=$(AUDIT_STAGE) SETTINGS=flow/settings.tcl CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
 			echo "$$case: the check passed a bad input"; exit 1; \
-		else \
-			grep '^FAIL' $(BUILD)/$(AUDIT_STAGE)/check_$$(basename $$case .tcl).log | sed "s|^|$$case: |"; \
 		fi; \
+		grep -q '^check: [1-9]' $$log || { echo "$$case: the check did not finish"; tail -n 5 $$log; exit 1; }; \
+		grep '^FAIL' $$log | sed "s|^|$$case: |"; \
 	done
 
 early:
@@ -89,7 +89,7 @@ early:
 picture:
 	STAGE=$(AUDIT_STAGE) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(AUDIT_STAGE)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
-		-rd def=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).def -rd png=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).png
+		-rd def_file=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).def -rd png_file=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).png
 
 # ci: full size through global placement and the scan chains, without the timing and
 # routability modes of the placer

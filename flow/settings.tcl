@@ -42,7 +42,6 @@ set port_chain 7
 
 # floorplan
 set utilization 0.46
-set utilization_tolerance 0.02
 set aspect_ratio 5.0
 set core_margin 7.56
 set site CoreSite

@@ -1,0 +1,23 @@
+import os
+import klayout.db as db
+import klayout.lay as lay
+
+kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [
+    kit + "/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    kit + "/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+    kit + "/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+]
+config.macro_resolution_mode = 1
+options.lefdef_config = config
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, 2400, 520)
