@@ -14,6 +14,13 @@ proc open_stage {previous} {
     read_db $build_dir/$previous/$design.odb
 }
 
+# The flow leaves the scan controls free, so that it buffers their nets and repairs the
+# shift paths as well; the modes hold them only at sign-off.
+proc read_flow_constraints {} {
+    read_constraints func
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
 proc save_stage {stage} {
     global build_dir design
     file mkdir $build_dir/$stage

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 open_stage chains
-read_constraints func
+read_flow_constraints
 source [file join $flow_dir wire_rc.tcl]
 pad_eco_sites
 set_dont_use $dont_use
