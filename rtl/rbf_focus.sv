@@ -1,0 +1,153 @@
+module rbf_focus (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [1:0]  phase,
+    input  logic        sample_valid,
+    input  logic        sample_start,
+    input  logic        line_start,
+    input  logic        line_output,
+    input  logic [40:0] start_position,
+    input  logic [28:0] start_rate,
+    input  logic [31:0] acceleration,
+    input  logic [15:0] steer0,
+    input  logic [15:0] steer1,
+    output logic [12:0] write_count,
+    output logic [8:0]  top0,
+    output logic [8:0]  top1,
+    output logic        odd0,
+    output logic        odd1,
+    output logic [2:0]  phase0,
+    output logic [2:0]  phase1,
+    output logic        shift0,
+    output logic        shift1,
+    output logic        range_error
+);
+
+    localparam logic [28:0] RATE_ONE = 29'h1000_0000;
+
+    logic [40:0] position;
+    logic [28:0] rate;
+    logic        position_carry;
+    logic        rate_carry;
+    logic [12:0] base;
+    logic [15:0] offset;
+    logic [12:0] address0;
+    logic [12:0] address1;
+    logic        range0;
+    logic        range1;
+
+    logic [21:0] position_low_sum;
+    logic [19:0] position_high_sum;
+    logic [16:0] rate_low_sum;
+    logic [17:0] rate_high_sum;
+    logic [15:0] steer;
+    logic [15:0] offset_sum;
+    logic [12:0] address_sum;
+    logic [12:0] lag_sum;
+    logic [12:0] checked;
+    logic [28:0] loaded_rate;
+
+    // write count and line base
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_count <= '0;
+            base <= '0;
+        end else if (sample_valid) begin
+            write_count <= write_count + 13'd1;
+            if (sample_start) begin
+                base <= write_count + 13'd2;
+            end
+        end
+    end
+
+    // accumulator arithmetic
+    assign position_low_sum = {1'b0, position[20:0]} + {1'b0, rate[20:0]};
+    assign position_high_sum = position[40:21] + {12'd0, rate[28:21]} + {19'd0, position_carry};
+    assign rate_low_sum = {1'b0, rate[15:0]} + {1'b0, acceleration[15:0]};
+    assign rate_high_sum = {5'd0, rate[28:16]} + {{2{acceleration[31]}}, acceleration[31:16]} + {17'd0, rate_carry};
+    assign loaded_rate = (start_rate > RATE_ONE) ? RATE_ONE : start_rate;
+
+    // the position steps in two halves and the rate in two halves, once per output period
+    always_ff @(posedge clk) begin
+        case (phase)
+            2'd0: begin
+                if (line_output) begin
+                    if (rate_high_sum[17]) begin
+                        rate <= '0;
+                    end else if (rate_high_sum > 18'd4096 || (rate_high_sum == 18'd4096 && rate[15:0] != 16'd0)) begin
+                        rate <= RATE_ONE;
+                    end else begin
+                        rate[28:16] <= rate_high_sum[12:0];
+                    end
+                end
+            end
+            2'd1: begin
+                if (line_output) begin
+                    position[20:0] <= position_low_sum[20:0];
+                    position_carry <= position_low_sum[21];
+                end
+            end
+            2'd2: begin
+                if (line_start) begin
+                    position <= start_position;
+                    rate <= loaded_rate;
+                end else if (line_output) begin
+                    position[40:21] <= position_high_sum;
+                end
+            end
+            default: begin
+                if (line_output) begin
+                    rate[15:0] <= rate_low_sum[15:0];
+                    rate_carry <= rate_low_sum[16];
+                end
+            end
+        endcase
+    end
+
+    // pointer, phase and top word of each line, one adder shared by both lines
+    assign steer = (phase == 2'd3) ? steer0 : steer1;
+    assign offset_sum = position[40:25] + steer;
+    assign address_sum = base + offset[15:3];
+
+    always_ff @(posedge clk) begin
+        if (phase == 2'd3 || phase == 2'd0) begin
+            offset <= offset_sum;
+        end
+        if (phase == 2'd0) begin
+            address0 <= address_sum;
+            phase0 <= offset[2:0];
+            shift0 <= address_sum[9:1] != address0[9:1];
+        end
+        if (phase == 2'd1) begin
+            address1 <= address_sum;
+            phase1 <= offset[2:0];
+            shift1 <= address_sum[9:1] != address1[9:1];
+        end
+    end
+
+    assign top0 = address0[9:1];
+    assign top1 = address1[9:1];
+    assign odd0 = address0[0];
+    assign odd1 = address1[0];
+
+    // lag check, sample written this period minus the newest sample used
+    assign checked = (phase == 2'd1) ? address0 : address1;
+    assign lag_sum = write_count + ~checked;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            range0 <= 1'b0;
+            range1 <= 1'b0;
+            range_error <= 1'b0;
+        end else begin
+            if (phase == 2'd1) begin
+                range0 <= line_output && lag_sum > 13'd1020;
+            end
+            if (phase == 2'd2) begin
+                range1 <= line_output && lag_sum > 13'd1020;
+            end
+            range_error <= phase == 2'd3 && (range0 || range1);
+        end
+    end
+
+endmodule
