@@ -50,11 +50,12 @@ module rbf_chan_regs (
         data <= bus_data;
     end
 
-    // one clock gate per shadow word, one for the active bank
+    // one clock gate per shadow word, one for the active bank. The gates also open while reset
+    // is held, so the banks take their reset values in models that act only on clock edges.
     for (genvar i = 0; i < WORDS; i++) begin : gen_word
         rbf_clock_gate u_gate (
             .clk(clk),
-            .enable(write && address == 4'(i)),
+            .enable((write && address == 4'(i)) || !rst_n),
             .scan_en(scan_en),
             .gated_clk(word_clk[i])
         );
@@ -62,7 +63,7 @@ module rbf_chan_regs (
 
     rbf_clock_gate u_active_gate (
         .clk(clk),
-        .enable(copy),
+        .enable(copy || !rst_n),
         .scan_en(scan_en),
         .gated_clk(active_clk)
     );

@@ -36,10 +36,10 @@ module rbf_line #(
 
     assign take = sample_valid && sample_start;
 
-    // active line delay and length
+    // active line delay and length, the gate opens in reset as in the channel banks
     rbf_clock_gate u_active_gate (
         .clk(clk),
-        .enable(take && commit),
+        .enable((take && commit) || !rst_n),
         .scan_en(scan_en),
         .gated_clk(active_clk)
     );

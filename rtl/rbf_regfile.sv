@@ -54,17 +54,17 @@ module rbf_regfile #(
         end
     end
 
-    // line delay and length shadows
+    // line delay and length shadows, gates open in reset as in the channel banks
     rbf_clock_gate u_delay_gate (
         .clk(clk),
-        .enable(global_write && offset == 4'h3),
+        .enable((global_write && offset == 4'h3) || !rst_n),
         .scan_en(scan_en),
         .gated_clk(delay_clk)
     );
 
     rbf_clock_gate u_length_gate (
         .clk(clk),
-        .enable(global_write && offset == 4'h4),
+        .enable((global_write && offset == 4'h4) || !rst_n),
         .scan_en(scan_en),
         .gated_clk(length_clk)
     );
