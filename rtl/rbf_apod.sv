@@ -18,6 +18,8 @@ module rbf_apod (
     logic [21:0] product_carry;
     logic [21:0] row_sum;
     logic [21:0] row_carry;
+    logic [21:0] full_product;
+    (* keep *) logic rounding_bit;
 
     // outputs left before the aperture opens, counted where the products pass
     always_ff @(posedge clk or negedge rst_n) begin
@@ -50,7 +52,12 @@ module rbf_apod (
     always_ff @(posedge clk) begin
         row_sum <= product_sum;
         row_carry <= product_carry;
-        product <= row_sum + row_carry;
+        full_product <= row_sum + row_carry;
     end
+
+    // bit 3 feeds nothing in the base design. It is kept so that rounding in the truncation stage
+    // needs no change in this unit.
+    assign product = full_product;
+    assign rounding_bit = full_product[3];
 
 endmodule
