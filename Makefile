@@ -9,27 +9,30 @@ THREADS := 8
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv 2>/dev/null; fi)
 
-FLOW_COMMON := flow/settings.tcl flow/open.tcl
+FLOW_COMMON := flow/open.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
-.PHONY: all synth scan floorplan pins grid global_place chains place audit check-floorplan \
+.PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
 	check-floorplan-bad early picture ci-place ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
-# then, so its date moves with the content and not with the inputs' dates.
+# then, so its date moves with the content and not with the inputs' dates. Of the
+# settings only the kit and the sections that the stage reads count.
+SECTIONS := kit|synthesis|scan replacement|floorplan|pins|power grid|routing layers|placement
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ echo "mode $(FLOW_MODE)"; sha256sum $(1); } > $@.new
+	@{ echo "mode $(FLOW_MODE)"; sha256sum $(1); \
+		awk -v want='^# (kit|$(2))$$' '/^# ($(SECTIONS))$$/ {keep = $$0 ~ want} keep' flow/settings.tcl | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call hash_inputs,flow/settings.tcl flow/synth.tcl flow/abc.script $(RTL_FILES))
+	$(call hash_inputs,flow/synth.tcl $(RTL_FILES),synthesis)
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no rtl files"; exit 1; }
@@ -39,7 +42,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 # physical stages, each from the previous stage's database
 define stage
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
-	$$(call hash_inputs,$(FLOW_COMMON) flow/$(1).tcl $(3) $(2))
+	$$(call hash_inputs,$(FLOW_COMMON) flow/$(1).tcl $(3) $(2),$(4))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@rm -f $$@
@@ -49,13 +52,13 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 
-$(eval $(call stage,scan,$(BUILD)/synth/$(DESIGN).v,))
-$(eval $(call stage,floorplan,$(BUILD)/scan/$(DESIGN).odb,))
-$(eval $(call stage,pins,$(BUILD)/floorplan/$(DESIGN).odb,))
-$(eval $(call stage,grid,$(BUILD)/pins/$(DESIGN).odb,))
-$(eval $(call stage,global_place,$(BUILD)/grid/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS)))
-$(eval $(call stage,chains,$(BUILD)/global_place/$(DESIGN).odb,))
-$(eval $(call stage,place,$(BUILD)/chains/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS)))
+$(eval $(call stage,scan,$(BUILD)/synth/$(DESIGN).v,,scan replacement))
+$(eval $(call stage,floorplan,$(BUILD)/scan/$(DESIGN).odb,,floorplan))
+$(eval $(call stage,pins,$(BUILD)/floorplan/$(DESIGN).odb,,floorplan|pins))
+$(eval $(call stage,grid,$(BUILD)/pins/$(DESIGN).odb,,power grid))
+$(eval $(call stage,global_place,$(BUILD)/grid/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement))
+$(eval $(call stage,chains,$(BUILD)/global_place/$(DESIGN).odb,,scan replacement))
+$(eval $(call stage,place,$(BUILD)/chains/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement))
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
@@ -68,7 +71,15 @@ audit:
 		grep '^audit' $(BUILD)/$(AUDIT_STAGE)/audit_$$mode.log; \
 	done
 
+report:
+	for mode in func shift; do \
+		STAGE=$(AUDIT_STAGE) MODE=$$mode $(OPENROAD) flow/report.tcl > $(BUILD)/$(AUDIT_STAGE)/timing_$$mode.rpt 2>&1; \
+		grep '^report:' $(BUILD)/$(AUDIT_STAGE)/timing_$$mode.rpt; \
+	done
+
 check-floorplan:
+	STAGE=floorplan ITEMS=utilization SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+		2>&1 | tee $(BUILD)/floorplan/check_floorplan.log | grep -E '^(check|FAIL|PASS)'
 	STAGE=$(AUDIT_STAGE) SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 		2>&1 | tee $(BUILD)/$(AUDIT_STAGE)/check_floorplan.log | grep -E '^(check|FAIL|PASS)'
 

@@ -19,9 +19,11 @@ shown = {
     "PLACEMENT_BLK": 0xe08020,
     "Metal5": 0x20a040,
     "TopMetal1": 0xc0c0c0,
+    "Metal4.PIN": 0xd02020,
+    "Via4": 0x000000,
+    "TopVia1": 0x8000a0,
     "Metal2.PIN": 0xd02020,
     "Metal3.PIN": 0xd02020,
-    "Metal4.PIN": 0xd02020,
 }
 
 view = lay.LayoutView()
@@ -41,5 +43,11 @@ while not layers.at_end():
         node.dither_pattern = 1 if label in ("OUTLINE", "TopMetal1") else 0
     view.set_layer_properties(layers, node)
     layers.next()
-view.zoom_fit()
-view.save_image(png_file, 2400, 520)
+# a region in um, for a closer look
+if "box" in globals():
+    left, bottom, right, top = (float(value) for value in box.split(","))
+    view.zoom_box(db.DBox(left, bottom, right, top))
+    view.save_image(png_file, 1600, 1200)
+else:
+    view.zoom_fit()
+    view.save_image(png_file, 2400, 520)

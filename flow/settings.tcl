@@ -24,7 +24,6 @@ set thread_count 8
 
 # synthesis
 set channels 8
-set abc_script [file join [file dirname [info script]] abc.script]
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6
 set core_period_ps 8333
@@ -72,6 +71,17 @@ set signal_top_layer Metal5
 set clock_bottom_layer Metal3
 
 # placement
-set place_density 0.62
+set place_density 0.45
 set eco_padding 4
-set eco_patterns {*trunc* *psum*add*}
+set eco_patterns {*u_trunc* u_psum.add_* u_regfile.status*}
+set band_rows 16
+set band_groups {
+    0.0 0 {u_psum.input_*}
+    0.25 0 {u_psum.relay_*}
+    0.5 0 {u_psum.add_* u_psum.count* u_psum.newest* u_psum.oldest* own0* own1*}
+    1.0 0 {psum_out*}
+    0.125 1 {u_tree*.first[0]*}
+    0.375 1 {u_tree*.first[1]*}
+    0.625 1 {u_tree*.first[2]*}
+    0.875 1 {u_tree*.first[3]*}
+}

@@ -32,7 +32,7 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-abc -liberty $cell_lib -constr $constraint_file -script $abc_script -D $core_period_ps \
+abc -liberty $cell_lib -constr $constraint_file -D $core_period_ps \
     {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 splitnets
 opt_clean -purge

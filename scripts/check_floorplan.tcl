@@ -19,8 +19,14 @@ set target_centre_gap 80.0
 set target_side_gap 15.0
 set target_top_layer Metal5
 
+# the start utilization is judged on the floorplan, the rest on the given stage
+set items [expr {[info exists ::env(ITEMS)] ? $::env(ITEMS) : {settings outline srams gaps pins layers scan chains}}]
+
 proc item {name body} {
-    global failures
+    global failures items
+    if {$name ni $items} {
+        return
+    }
     if {[catch {uplevel 1 $body} message]} {
         puts "FAIL $name: $message"
         incr failures
@@ -103,7 +109,7 @@ foreach inst [$block getInsts] {
         regexp $sram_channel_pattern [$inst getName] -> channel
         lappend srams [list $channel $inst]
         set sram_area [expr {$sram_area + $area}]
-    } elseif {[$inst getSourceType] ne "TIMING"} {
+    } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
