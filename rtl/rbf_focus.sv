@@ -27,8 +27,6 @@ module rbf_focus (
 
     logic [40:0] position;
     logic [28:0] rate;
-    logic        position_carry;
-    logic        rate_carry;
     logic [12:0] base;
     logic [15:0] offset;
     logic [12:0] address0;
@@ -36,10 +34,12 @@ module rbf_focus (
     logic        range0;
     logic        range1;
 
-    logic [21:0] position_low_sum;
-    logic [19:0] position_high_sum;
-    logic [16:0] rate_low_sum;
-    logic [17:0] rate_high_sum;
+    logic        step_carry;
+    logic [20:0] step_left;
+    logic [20:0] step_right;
+    logic        step_carry_in;
+    logic [21:0] step_sum;
+    logic [20:0] rate_high_sum;
     logic [15:0] steer;
     logic [15:0] offset_sum;
     logic [12:0] address_sum;
@@ -60,21 +60,44 @@ module rbf_focus (
         end
     end
 
-    // accumulator arithmetic
-    assign position_low_sum = {1'b0, position[20:0]} + {1'b0, rate[20:0]};
-    assign position_high_sum = position[40:21] + {12'd0, rate[28:21]} + {19'd0, position_carry};
-    assign rate_low_sum = {1'b0, rate[15:0]} + {1'b0, acceleration[15:0]};
-    assign rate_high_sum = {5'd0, rate[28:16]} + {{2{acceleration[31]}}, acceleration[31:16]} + {17'd0, rate_carry};
+    // one adder steps the position in two halves and then the rate in two halves
+    always_comb begin
+        case (phase)
+            2'd1: begin
+                step_left = position[20:0];
+                step_right = rate[20:0];
+                step_carry_in = 1'b0;
+            end
+            2'd2: begin
+                step_left = {1'b0, position[40:21]};
+                step_right = {13'd0, rate[28:21]};
+                step_carry_in = step_carry;
+            end
+            2'd3: begin
+                step_left = {5'd0, rate[15:0]};
+                step_right = {5'd0, acceleration[15:0]};
+                step_carry_in = 1'b0;
+            end
+            default: begin
+                step_left = {8'd0, rate[28:16]};
+                step_right = {{5{acceleration[31]}}, acceleration[31:16]};
+                step_carry_in = step_carry;
+            end
+        endcase
+    end
+
+    assign step_sum = {1'b0, step_left} + {1'b0, step_right} + {21'd0, step_carry_in};
+    assign rate_high_sum = step_sum[20:0];
     assign loaded_rate = (start_rate > RATE_ONE) ? RATE_ONE : start_rate;
 
-    // the position steps in two halves and the rate in two halves, once per output period
+    // the rate is held within 0 and 1.0
     always_ff @(posedge clk) begin
         case (phase)
             2'd0: begin
                 if (line_output) begin
-                    if (rate_high_sum[17]) begin
+                    if (rate_high_sum[20]) begin
                         rate <= '0;
-                    end else if (rate_high_sum > 18'd4096 || (rate_high_sum == 18'd4096 && rate[15:0] != 16'd0)) begin
+                    end else if (rate_high_sum > 21'd4096 || (rate_high_sum == 21'd4096 && rate[15:0] != 16'd0)) begin
                         rate <= RATE_ONE;
                     end else begin
                         rate[28:16] <= rate_high_sum[12:0];
@@ -83,8 +106,8 @@ module rbf_focus (
             end
             2'd1: begin
                 if (line_output) begin
-                    position[20:0] <= position_low_sum[20:0];
-                    position_carry <= position_low_sum[21];
+                    position[20:0] <= step_sum[20:0];
+                    step_carry <= step_sum[21];
                 end
             end
             2'd2: begin
@@ -92,13 +115,13 @@ module rbf_focus (
                     position <= start_position;
                     rate <= loaded_rate;
                 end else if (line_output) begin
-                    position[40:21] <= position_high_sum;
+                    position[40:21] <= step_sum[19:0];
                 end
             end
             default: begin
                 if (line_output) begin
-                    rate[15:0] <= rate_low_sum[15:0];
-                    rate_carry <= rate_low_sum[16];
+                    rate[15:0] <= step_sum[15:0];
+                    step_carry <= step_sum[16];
                 end
             end
         endcase
