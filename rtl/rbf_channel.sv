@@ -38,16 +38,20 @@ module rbf_channel (
     logic        sample_start;
     logic [11:0] sample_data;
     logic [1:0]  phase;
+    logic [3:0]  slot;
 
+    // clock of the period, counted and one-hot, the one-hot copy spares the focus a decoder
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid <= 1'b0;
             sample_start <= 1'b0;
             phase <= '0;
+            slot <= 4'b0001;
         end else begin
             sample_valid <= adc_valid_in;
             sample_start <= adc_start_in;
             phase <= adc_valid_in ? 2'd0 : phase + 2'd1;
+            slot <= adc_valid_in ? 4'b0001 : {slot[2:0], slot[3]};
         end
     end
 
@@ -119,7 +123,7 @@ module rbf_channel (
     rbf_focus u_focus (
         .clk(clk),
         .rst_n(rst_n),
-        .phase(phase),
+        .slot(slot),
         .sample_valid(sample_valid),
         .sample_start(sample_start),
         .line_start(period_start),

@@ -1,7 +1,7 @@
 module rbf_focus (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic [1:0]  phase,
+    input  logic [3:0]  slot,
     input  logic        sample_valid,
     input  logic        sample_start,
     input  logic        line_start,
@@ -62,28 +62,23 @@ module rbf_focus (
 
     // one adder steps the position in two halves and then the rate in two halves
     always_comb begin
-        case (phase)
-            2'd1: begin
-                step_left = position[20:0];
-                step_right = rate[20:0];
-                step_carry_in = 1'b0;
-            end
-            2'd2: begin
-                step_left = {1'b0, position[40:21]};
-                step_right = {13'd0, rate[28:21]};
-                step_carry_in = step_carry;
-            end
-            2'd3: begin
-                step_left = {5'd0, rate[15:0]};
-                step_right = {5'd0, acceleration[15:0]};
-                step_carry_in = 1'b0;
-            end
-            default: begin
-                step_left = {8'd0, rate[28:16]};
-                step_right = {{5{acceleration[31]}}, acceleration[31:16]};
-                step_carry_in = step_carry;
-            end
-        endcase
+        if (slot[1]) begin
+            step_left = position[20:0];
+            step_right = rate[20:0];
+            step_carry_in = 1'b0;
+        end else if (slot[2]) begin
+            step_left = {1'b0, position[40:21]};
+            step_right = {13'd0, rate[28:21]};
+            step_carry_in = step_carry;
+        end else if (slot[3]) begin
+            step_left = {5'd0, rate[15:0]};
+            step_right = {5'd0, acceleration[15:0]};
+            step_carry_in = 1'b0;
+        end else begin
+            step_left = {8'd0, rate[28:16]};
+            step_right = {{5{acceleration[31]}}, acceleration[31:16]};
+            step_carry_in = step_carry;
+        end
     end
 
     assign step_sum = {1'b0, step_left} + {1'b0, step_right} + {21'd0, step_carry_in};
@@ -92,56 +87,46 @@ module rbf_focus (
 
     // the rate is held within 0 and 1.0
     always_ff @(posedge clk) begin
-        case (phase)
-            2'd0: begin
-                if (line_output) begin
-                    if (rate_high_sum[20]) begin
-                        rate <= '0;
-                    end else if (rate_high_sum > 21'd4096 || (rate_high_sum == 21'd4096 && rate[15:0] != 16'd0)) begin
-                        rate <= RATE_ONE;
-                    end else begin
-                        rate[28:16] <= rate_high_sum[12:0];
-                    end
-                end
+        if (slot[0] && line_output) begin
+            if (rate_high_sum[20]) begin
+                rate <= '0;
+            end else if (rate_high_sum > 21'd4096 || (rate_high_sum == 21'd4096 && rate[15:0] != 16'd0)) begin
+                rate <= RATE_ONE;
+            end else begin
+                rate[28:16] <= rate_high_sum[12:0];
             end
-            2'd1: begin
-                if (line_output) begin
-                    position[20:0] <= step_sum[20:0];
-                    step_carry <= step_sum[21];
-                end
-            end
-            2'd2: begin
-                if (line_start) begin
-                    position <= start_position;
-                    rate <= loaded_rate;
-                end else if (line_output) begin
-                    position[40:21] <= step_sum[19:0];
-                end
-            end
-            default: begin
-                if (line_output) begin
-                    rate[15:0] <= step_sum[15:0];
-                    step_carry <= step_sum[16];
-                end
-            end
-        endcase
+        end
+        if (slot[1] && line_output) begin
+            position[20:0] <= step_sum[20:0];
+            step_carry <= step_sum[21];
+        end
+        if (slot[2] && line_start) begin
+            position <= start_position;
+            rate <= loaded_rate;
+        end else if (slot[2] && line_output) begin
+            position[40:21] <= step_sum[19:0];
+        end
+        if (slot[3] && line_output) begin
+            rate[15:0] <= step_sum[15:0];
+            step_carry <= step_sum[16];
+        end
     end
 
     // pointer, phase and top word of each line, one adder shared by both lines
-    assign steer = (phase == 2'd3) ? steer0 : steer1;
+    assign steer = slot[3] ? steer0 : steer1;
     assign offset_sum = position[40:25] + steer;
     assign address_sum = base + offset[15:3];
 
     always_ff @(posedge clk) begin
-        if (phase == 2'd3 || phase == 2'd0) begin
+        if (slot[3] || slot[0]) begin
             offset <= offset_sum;
         end
-        if (phase == 2'd0) begin
+        if (slot[0]) begin
             address0 <= address_sum;
             phase0 <= offset[2:0];
             shift0 <= address_sum[9:1] != address0[9:1];
         end
-        if (phase == 2'd1) begin
+        if (slot[1]) begin
             address1 <= address_sum;
             phase1 <= offset[2:0];
             shift1 <= address_sum[9:1] != address1[9:1];
@@ -154,7 +139,7 @@ module rbf_focus (
     assign odd1 = address1[0];
 
     // lag check, sample written this period minus the newest sample used
-    assign checked = (phase == 2'd1) ? address0 : address1;
+    assign checked = slot[1] ? address0 : address1;
     assign lag_sum = write_count + ~checked;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -163,13 +148,13 @@ module rbf_focus (
             range1 <= 1'b0;
             range_error <= 1'b0;
         end else begin
-            if (phase == 2'd1) begin
+            if (slot[1]) begin
                 range0 <= line_output && lag_sum > 13'd1020;
             end
-            if (phase == 2'd2) begin
+            if (slot[2]) begin
                 range1 <= line_output && lag_sum > 13'd1020;
             end
-            range_error <= phase == 2'd3 && (range0 || range1);
+            range_error <= slot[3] && (range0 || range1);
         end
     end
 
