@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from rbf_model import (  # noqa: E402
     CHAIN_HEAD, CHANNELS, COMMIT, CONFIG, CONTROL, EARLY, EMPTY, FULL, IDENT,
     LINE_COUNT, LINE_DELAY, LINE_LENGTH, ONE, RANGE, STATUS, CHANNEL_REGISTERS,
-    READ, Stimulus, release_edge, channel_address, channel_words, expected_lines,
+    READ, Stimulus, release_edge, channel_address, channel_fields, channel_words, expected_lines,
     minimum_delay, simulate)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -294,8 +294,8 @@ def spacing():
         st.read(STATUS, edge=last + 8)
         st.write(STATUS, 0x3F)
         st.sync()
-        # a start in the middle of a line
-        start, _ = case.line(upstream=upstream)
+        # a start in the middle of a line, which also stops the sums from upstream
+        start, _ = case.line(upstream=upstream, lost=range(8, case.length))
         case.line_end = start + 4 * (case.delay + 10)
         start, last = case.line(upstream=upstream)
         st.read(STATUS, edge=last + 8)
@@ -393,10 +393,10 @@ def limits():
     finish(case)
 
 
-# commit: a table of lines for both register sets at every phase of a periodic stream
+# commit: a table of lines for each mix of two register sets at every phase of a periodic stream
 
 COMMIT_PERIOD = 64
-COMMIT_DELAY = 24
+COMMIT_DELAY = 30
 COMMIT_LENGTH = 4
 
 
@@ -414,21 +414,32 @@ def commit():
     sets = commit_sets()
     seed = 0x5EED0007
     table = []
-    for channels in sets:
+    for mix in range(4):
+        # POS0_MID from set mix & 1 and POS0_HI from set mix >> 1
+        values = dict(words(sets[0][0]))
+        values["POS0_MID"] = words(sets[mix & 1][0])["POS0_MID"]
+        values["POS0_HI"] = words(sets[mix >> 1][0])["POS0_HI"]
+        channels = dict(sets[0])
+        channels[0] = channel_fields(values)
+        assert minimum_delay(channels.values()) <= COMMIT_DELAY
         for phase in range(COMMIT_PERIOD):
             case = Case("commit")
             st = case.stimulus
             st.stream_on(seed=seed, period=COMMIT_PERIOD)
-            case.configure(delay=COMMIT_DELAY, length=COMMIT_LENGTH, channels=channels, head=True)
-            edge = st.stream + 4 * (COMMIT_PERIOD * 2 + phase)
-            start, _ = case.line(earliest=edge)
+            ready = case.configure(delay=COMMIT_DELAY, length=COMMIT_LENGTH, channels=channels, head=True)
+            index = (ready - st.stream) // 4 + COMMIT_PERIOD
+            index += (phase - index) % COMMIT_PERIOD
+            start, _ = case.line(earliest=st.stream + 4 * index)
+            assert (start - st.stream) // 4 % COMMIT_PERIOD == phase
             st.edge = case.line_end
             st.end()
             model, _ = simulate(st)
-            values = [value for _, value in sorted(model.outputs)]
-            assert len(values) == COMMIT_LENGTH
-            table += ["%012x" % value for value in values]
-    assert table[:COMMIT_LENGTH * COMMIT_PERIOD] != table[COMMIT_LENGTH * COMMIT_PERIOD:]
+            values_out = [value for _, value in sorted(model.outputs)]
+            assert len(values_out) == COMMIT_LENGTH
+            table += ["%012x" % value for value in values_out]
+    blocks = [tuple(table[i:i + COMMIT_LENGTH * COMMIT_PERIOD])
+              for i in range(0, len(table), COMMIT_LENGTH * COMMIT_PERIOD)]
+    assert len(set(blocks)) == 4
 
     # the run itself starts from set 0, committed by a first line
     case = Case("commit")
@@ -446,7 +457,7 @@ def commit():
 # handshake_reset: the testbench runs its own trials after the first reset
 
 def handshake_reset():
-    case = Case("handshake_reset")
+    case = Case("handshake_reset_1")
     case.stimulus.read(IDENT)
     case.stimulus.read(CONFIG)
     case.stimulus.sync()
@@ -474,6 +485,8 @@ def resets(seed):
 
     start, last = restart(seed * 16 + 1, st.edge)
     for round_index in range(6):
+        if round_index:
+            start, last = case.line()
         kind = ("core", "port", "both")[round_index % 3]
         edge = rng.randrange(start + 4 * delay + 30, last - 20)
         for _ in range(2):
@@ -489,22 +502,19 @@ def resets(seed):
             st.port_reset(other_length, edge=other)
             releases.append(release_edge(other, other_length))
         after = max(releases) + 1
+        st.edge = after
         if kind != "port":
             st.stream_off(edge=edge + 4)
-            st.edge = after
             for address in (IDENT, LINE_COUNT, CONTROL, LINE_DELAY, STATUS,
                             channel_address(rng.randrange(CHANNELS), "POS0_MID")):
                 st.read(address)
             st.sync()
             start, last = restart(seed * 16 + 2 + round_index, st.edge + 8)
         else:
-            st.edge = after
             st.read(LINE_DELAY)
             st.write(channel_address(rng.randrange(CHANNELS), "STEER1"), rng.getrandbits(16))
             st.sync()
-            case.line_end = max(case.line_end, st.edge)
-            start, last = case.line()
-        st.edge = last + 8
+        st.edge = max(st.edge, last + 8)
         st.read(STATUS)
         st.read(LINE_COUNT)
         st.sync()

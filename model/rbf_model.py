@@ -422,6 +422,7 @@ class Stimulus:
         self.stream = None
         self.channels = channels
         self.accesses = 0
+        self.last_sync = 0
 
     def add(self, op, edge, argument=0):
         self.commands.append((op, edge, argument))
@@ -460,6 +461,8 @@ class Stimulus:
         self.edge = edge
 
     def upstream(self, edge, value):
+        if any(op == UPSTREAM and at == edge for op, at, _ in self.commands):
+            raise ScenarioError("two upstream sums at edge %d" % edge)
         self.add(UPSTREAM, edge, value)
 
     # register port
@@ -478,7 +481,8 @@ class Stimulus:
 
     def sync(self):
         """All accesses so far are complete by the returned edge."""
-        self.edge += ACCESS_EDGES * self.accesses + 12
+        self.edge = max(self.edge, self.last_sync) + ACCESS_EDGES * self.accesses + 12
+        self.last_sync = self.edge
         self.add(SYNC, self.edge)
         self.accesses = 0
         return self.edge
