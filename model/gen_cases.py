@@ -358,11 +358,25 @@ def limits():
             2: focus(pos=3.0, rate=1.0, steer=(-6.0, -5.125), apod=77)}
     run(minimum_delay(wrap.values()), 12, wrap)
 
-    # lag above 1,022 and below 2
-    far = {0: focus(pos=0.0, rate=1.0, apod=255), 1: focus(pos=0.0, rate=0.0, apod=100)}
+    # lag above 1,022 and below 2, and long lags on every channel
+    far = {c: focus(pos=0.25 * c, rate=1.0, steer=(-0.5 * c, 0.375 * c), apod=255 - 9 * c)
+           for c in range(CHANNELS)}
+    far[1] = focus(pos=0.0, rate=0.0, apod=100)
     run(1020, 8, far)
+    far = {c: focus(pos=3.0 + c, rate=0.5 + 0.0625 * c, apod=200 - 13 * c) for c in range(CHANNELS)}
+    run(640, 40, far)
     near = {0: focus(pos=20.0, rate=1.0, apod=255), 1: focus(pos=0.0, rate=1.0, apod=0)}
     run(12, 6, near)
+
+    # each line of each channel alone out of range
+    base = {c: focus(pos=4.0, rate=1.0, apod=17 * c + 5) for c in range(CHANNELS)}
+    for c in range(CHANNELS):
+        for side in (0, 1):
+            channels = dict(base)
+            steer = [0.0, 0.0]
+            steer[side] = 8.0
+            channels[c] = focus(pos=4.0, rate=1.0, steer=tuple(steer), apod=17 * c + 5)
+            run(6, 2, channels)
 
     # rate saturation at 1.0 and 0, and RATE0 above 1.0
     saturate = {0: focus(pos=4.0, rate=0.9, accel=0.03, apod=255),
@@ -476,7 +490,10 @@ def resets(seed):
     delay = minimum_delay(channels.values()) + rng.randrange(3)
 
     def restart(stream_seed, edge):
+        # the first start after a reset, two samples in, is not early
         st.stream_on(seed=stream_seed, edge=edge)
+        st.start(st.stream + 8)
+        st.edge = st.stream + 12
         case.channels = [cleared() for _ in range(CHANNELS)]
         case.delay, case.length, case.control = 2, 0, 0
         case.configure(delay=delay, length=rng.randrange(24, 40), channels=channels, head=True)
@@ -537,7 +554,7 @@ def random_lines(seed):
                                 steer=(rng.uniform(-4, 4), rng.uniform(-4, 4)),
                                 apod=rng.randrange(256), aperture=rng.choice((0, 0, rng.randrange(40))))
         head = index % 3 != 2
-        delay = minimum_delay(channels.values()) + rng.randrange(4)
+        delay = minimum_delay(channels.values()) + rng.choice((0, 1, 2, 3, rng.randrange(100, 900)))
         case.configure(delay=delay, length=rng.randrange(8, 80), channels=channels, head=head)
         upstream = None if head else rng.randrange(1, 8)
         start, last = case.line(parity=index % 2, upstream=upstream)
