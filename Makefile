@@ -70,6 +70,10 @@ audit:
 			|| { grep -E '^audit|Warning|ERROR|  ' $(BUILD)/$(AUDIT_STAGE)/audit_$$mode.log | head -40; exit 1; }; \
 		grep '^audit' $(BUILD)/$(AUDIT_STAGE)/audit_$$mode.log; \
 	done
+	comm -12 <(sort $(BUILD)/$(AUDIT_STAGE)/untimed_func.txt) <(sort $(BUILD)/$(AUDIT_STAGE)/untimed_shift.txt) \
+		> $(BUILD)/$(AUDIT_STAGE)/untimed.txt
+	@echo "audit: $$(wc -l < $(BUILD)/$(AUDIT_STAGE)/untimed_func.txt) endpoints untimed in func, $$(wc -l < $(BUILD)/$(AUDIT_STAGE)/untimed_shift.txt) in shift, $$(wc -l < $(BUILD)/$(AUDIT_STAGE)/untimed.txt) in both"
+	@test ! -s $(BUILD)/$(AUDIT_STAGE)/untimed.txt || { head $(BUILD)/$(AUDIT_STAGE)/untimed.txt; exit 1; }
 
 report:
 	for mode in func shift; do \

@@ -15,8 +15,7 @@ source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 
-# scan ports are idle here, so they keep only a cycle of their chain's clock
-set_input_delay {*}$core_outside 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
-set_input_delay {*}$port_outside 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_outside 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$port_outside 0.0 [get_ports {scan_out[7]}]
+# The chains shift only in the shift mode, where their ports have budgets. Here the ports are
+# idle and each is bounded by one core period, so that it stays timed without a budget.
+set_max_delay 8.333 -from [get_ports {scan_in[*]}]
+set_max_delay 8.333 -to [get_ports {scan_out[*]}]

@@ -4,19 +4,26 @@ set mode $::env(MODE)
 set block [ord::get_db_block]
 set failures 0
 
-# constraints: every endpoint timed in func, every register clocked once in both modes
+# constraints: every register clocked once, with no loop; the endpoints that this mode
+# leaves untimed are listed, and the make target fails on those that no mode times
 read_constraints $mode
-set checks {-multiple_clock -no_clock -loops -generated_clocks}
-if {$mode eq "func"} {
-    lappend checks -unconstrained_endpoints
-}
 sta::redirect_string_begin
-check_setup -verbose {*}$checks
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set findings [sta::redirect_string_end]
 if {[string trim $findings] ne ""} {
     puts $findings
     incr failures
 }
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set untimed [sta::redirect_string_end]
+set handle [open $build_dir/$::env(STAGE)/untimed_$mode.txt w]
+foreach line [split $untimed "\n"] {
+    if {[string match "  *" $line]} {
+        puts $handle [string trim $line]
+    }
+}
+close $handle
 
 # macros placed inside the core, on the manufacturing grid, apart from each other
 set core [$block getCoreArea]

@@ -11,6 +11,7 @@ foreach tie [list $tie_low $tie_high] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 1 $library/$cell/$port
 }
+global_connect
 
 # The partial-sum registers and the adder trees are set along the east-west band: the
 # partial sums in the rows at the height of their pins (input at the west edge, relay at a

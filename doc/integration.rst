@@ -1,0 +1,103 @@
+Integration notes
+=================
+
+``rbf_slice`` is delivered as a hard block with its own supply straps on
+TopMetal1. The chip top places it eight times in two rows of four and joins
+the partial-sum pins of neighbouring slices edge to edge, so the west and east
+pins of one slice are at the same heights. This page gives what the top writes
+against: the outline, the pin order, the supply pins and the layers. Port
+timing is given in the specification (section Clocking) and in the
+constraints, ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+Outline
+-------
+
+The outline is a 5:1 rectangle, long side east-west. The core is sized so
+that the standard cells after scan replacement and the eight SRAMs fill 46% of
+it, and is inset from the die edge by 16 sites (7.68 um) east and west and by
+two rows (7.56 um) north and south, which leaves room for pin access.
+
+From the first full-size synthesis (0.894 mm2 of cells after scan replacement)
+and the SRAMs (8 x 416.64 x 191.34 um, 0.638 mm2):
+
+* core area = (0.894 + 0.638) / 0.46 = 3.33 mm2,
+* a die height H with 5H x H and the insets around 3.33 mm2 of core, rounded
+  to whole rows of 3.78 um: 214 rows,
+* core 4,104.48 x 808.92 um, utilization 46.1%,
+* die 4,120.20 x 824.04 um.
+
+The figures follow the cell area until RTL freeze, when the outline is fixed.
+The floorplan script derives them again on every run and prints them.
+
+The SRAMs stand in one row on the south edge of the core, orientation MX, with
+channel 0 at the west end. Each is centred in its channel's column where the
+gaps allow. At the current size all gaps are 96.5 um, and the row leaves
+48.2 um at each end.
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.80 um rectangle on the die edge, on a routing
+track. Pins are listed west to east on the north and south edges and south to
+north on the west and east edges. Positions are pin centres in um from the
+die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 12 40
+
+   * - edge
+     - pins, in order
+     - layer
+     - position
+   * - north
+     - ``adc_data[12c]`` to ``adc_data[12c+11]`` for channel c
+     - Metal2
+     - 1.92 um apart, centred above the SRAM of channel c (channel 0 from
+       x = 253.44 to 274.56, each channel 513.12 um east of the one before)
+   * - north
+     - ``adc_valid``, ``adc_start``, ``core_clk``, ``core_rst_n``
+     - Metal2
+     - 3.84 um apart, x = 2,054.40 to 2,065.92
+   * - west
+     - ``psum_in[0]`` to ``psum_in[23]``, ``psum_in_valid``, ``psum_in[24]``
+       to ``psum_in[47]``
+     - Metal3
+     - 1.68 um apart, y = 468.30 to 548.94, ``psum_in_valid`` at 508.62
+   * - east
+     - ``psum_out[0]`` to ``psum_out[23]``, ``psum_out_valid``,
+       ``psum_out[24]`` to ``psum_out[47]``
+     - Metal3
+     - each at the height of its ``psum_in`` twin
+   * - south
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``scan_mode``,
+       ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``reg_addr[7]``,
+       ``reg_wdata[0]`` to ``reg_wdata[15]``, ``port_clk``, ``port_rst_n``,
+       ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[15]``, ``scan_out[0]`` to
+       ``scan_out[7]``
+     - Metal2 and Metal4, alternating from Metal2
+     - 0.96 um apart, x = 2,030.40 to 2,089.92, inside the centre gap between
+       the SRAMs of channels 3 and 4
+
+The south pins alternate between the two layers, so that pins on one layer are
+1.92 um apart. The partial-sum pins sit at the height of the east-west band in
+the middle of the logic region, where the partial-sum registers are placed.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on TopMetal1 straps, 10 um wide, which run the
+full height of the die. Each net has one strap every 75.6 um: ``VSS`` from
+x = 21.58 um and ``VDD`` from x = 59.38 um (left edges), 54 straps each, which
+the floorplan script places from the core width. The chip top connects to them
+from TopMetal2 with its own vias. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are
+tied to ``VDD`` and ``VSS!`` to ``VSS`` inside the block, through Metal5 straps
+across the SRAM row.
+
+Layers
+------
+
+Signals use Metal1 to Metal5, with Metal2 and Metal4 vertical and Metal3 and
+Metal5 horizontal. The block's supply straps use Metal1 (rails), Metal5 (over
+the SRAM row) and TopMetal1. TopMetal2 is left free for the chip top, and no
+wire of the block lies on it.
