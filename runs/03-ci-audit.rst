@@ -1,7 +1,7 @@
 CI run: supplies and idle scan ports
 ====================================
 
-The first CI run at full size (``make ci-place``, RTL of commit b09976e) stopped
+The first CI run at full size (``make ci-place``, RTL of commit 98a7648) stopped
 in the flow's own audit of the placed database. The one-per-pin tie cells that
 ``repair_tie_fanout`` adds before global placement came after the grid
 stage's ``global_connect``, so their supply pins were on no net. The full flow

@@ -26,7 +26,7 @@ The worst paths, all in core_clk:
      - ``gen_channel[5].u_channel.u_focus.rate[14]_reg``
      - 0.024
      - 1.26 ns in four ``sg13g2_buf_1`` that repair put on the slot decode
-       (fanout 31), a 20-bit ripple carry of 3.4 ns, the saturation select
+       (fanout 31), a 20-bit ripple carry of about 3.5 ns, the saturation select
        and a fanout-5 ``nor3`` driving 0.54 ns
    * - same start, other ``u_focus.rate`` bits of channel 5
      - ``rate[1]`` to ``rate[15]``

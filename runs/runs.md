@@ -5,6 +5,6 @@
 | 01-abc-mapping | RTL before d3d56a4 | synthesis of rbf_channel | +3.13 (no wires) | 0 | not run | not run | not run | 88,288 | 4,876 |
 | 02-first-placement, density 0.62 | c64eb72, RTL 659c280 | detailed placement | +0.894 | 0 | not run | not run | not run | 962,637 | 51,482 |
 | 02-first-placement, 0.45 and band | 6815c32, RTL 659c280 | detailed placement | +0.867 | 0 | not run | not run | not run | 962,269 | 51,445 |
-| 03-ci-audit, before | 6815c32, RTL b09976e | global placement, audit failed | not judged | not judged | not run | not run | not run | not measured | not measured |
+| 03-ci-audit, before | 6815c32, RTL 98a7648 | global placement, audit failed | not judged | not judged | not run | not run | not run | not measured | not measured |
 | 03-ci-audit, after | 43ee348, RTL 98a7648 | global placement (ci) | not judged | not judged | not run | not run | not run | 889,671 at the start | 41,371 at synthesis |
 | 04-placed-func | 43ee348, RTL 98a7648 | detailed placement | +0.024 | 0 | not run | not run | not run | 958,852 | 50,871 |
