@@ -214,8 +214,31 @@ def registers():
     st.read(STATUS, edge=last + 8)
     st.sync()
 
+    # shadow writes during a line change neither it nor the next line until committed
+    first = {c: focus(pos=2.0 + c, rate=0.9, apod=30 + 20 * c) for c in range(CHANNELS)}
+    case.configure(delay=minimum_delay(first.values()), length=150, channels=first)
+    start, last = case.line()
+    st.edge = start + 40
+    later = {c: focus(pos=9.5 - c, rate=0.7, accel=1e-4, steer=(1.25, -0.75), apod=250 - 20 * c,
+                      aperture=3) for c in range(CHANNELS)}
+    for c, fields in later.items():
+        for name, value in words(fields).items():
+            st.write(channel_address(c, name), value)
+        case.channels[c] = fields
+    st.write(LINE_DELAY, minimum_delay(later.values()) + 1)
+    st.write(LINE_LENGTH, 9)
+    st.sync()
+    start, last = case.line()
+    st.edge = last + 8
+    st.write(CONTROL, COMMIT)
+    st.sync()
+    case.delay, case.length = minimum_delay(later.values()) + 1, 9
+    start, last = case.line()
+    st.read(STATUS, edge=last + 8)
+    st.sync()
+
     # an early start on top of a line
-    case.configure(delay=5, length=20)
+    case.configure(delay=minimum_delay(case.channels), length=20)
     start, _ = case.line()
     case.idle_until(start + 4 * 10)
     case.line_end = 0
@@ -378,6 +401,16 @@ def limits():
             channels[c] = focus(pos=4.0, rate=1.0, steer=tuple(steer), apod=17 * c + 5)
             run(6, 2, channels)
 
+    # positions that sweep past phase boundaries a few steps of 2^-28 at a time, so every
+    # low bit of POS0, RATE0 and ACCEL moves some phase
+    fine = {}
+    for c in range(CHANNELS):
+        residue = (1 << 25) - (1 << 22) - 128 + 3 * c
+        fine[c] = {"pos0": (12 + c << 28) + (5 << 25) + residue, "rate0": (1 << 22) + 1 + c,
+                   "accel": (-1) ** c * (c & 1), "steer": (c, -c), "apod": 255 - 3 * c,
+                   "aperture": 0}
+    run(minimum_delay(fine.values()) + 1, 200, fine)
+
     # rate saturation at 1.0 and 0, and RATE0 above 1.0
     saturate = {0: focus(pos=4.0, rate=0.9, accel=0.03, apod=255),
                 1: focus(pos=9.0, rate=0.2, accel=-0.05, apod=200),
@@ -489,23 +522,32 @@ def resets(seed):
                          apod=rng.randrange(256), aperture=rng.randrange(4)) for c in range(CHANNELS)}
     delay = minimum_delay(channels.values()) + rng.randrange(3)
 
-    def restart(stream_seed, edge):
+    def restart(stream_seed, edge, index):
         # the first start after a reset, two samples in, is not early
         st.stream_on(seed=stream_seed, edge=edge)
         st.start(st.stream + 8)
         st.edge = st.stream + 12
         case.channels = [cleared() for _ in range(CHANNELS)]
         case.delay, case.length, case.control = 2, 0, 0
-        case.configure(delay=delay, length=rng.randrange(24, 40), channels=channels, head=True)
-        case.line_end = 0
-        return case.line(earliest=st.stream + 4 * 12)
 
-    start, last = restart(seed * 16 + 1, st.edge)
+        # one channel reads samples written before the reset, so the write count must restart at 0
+        channel = index % CHANNELS
+        fields = focus(pos=1.0, rate=1.0, steer=(-150.0 - 20 * index, -300.0), apod=255)
+        case.configure(delay=2, length=8, channels={channel: fields}, head=True)
+        case.line_end = 0
+        case.line()
+        case.configure(delay=delay, length=rng.randrange(24, 40), channels=channels)
+        return case.line()
+
+    st.stream_on(seed=seed * 16 + 1)
+    case.idle_until(st.stream + 4 * 1100)
+    case.configure(delay=delay, length=rng.randrange(24, 40), channels=channels, head=True)
+    start, last = case.line()
     for round_index in range(6):
         if round_index:
             start, last = case.line()
         kind = ("core", "port", "both")[round_index % 3]
-        edge = rng.randrange(start + 4 * delay + 30, last - 20)
+        edge = st.next_sample(rng.randrange(start + 4 * delay + 30, last - 20)) + 1
         for _ in range(2):
             st.read(rng.choice((IDENT, CONFIG)), edge=edge - 40)
         length = 200000 + rng.choice((0, rng.randrange(200000)))
@@ -526,7 +568,7 @@ def resets(seed):
                             channel_address(rng.randrange(CHANNELS), "POS0_MID")):
                 st.read(address)
             st.sync()
-            start, last = restart(seed * 16 + 2 + round_index, st.edge + 8)
+            start, last = restart(seed * 16 + 2 + round_index, st.edge + 8, round_index)
         else:
             st.read(LINE_DELAY)
             st.write(channel_address(rng.randrange(CHANNELS), "STEER1"), rng.getrandbits(16))
