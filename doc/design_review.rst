@@ -64,7 +64,8 @@ Findings on the plan
        reset while either reset is asserted and released on ``port_clk``. A
        request still held after both resets is performed once.
      - ``+test=handshake_reset +seed=1``: each reset at its minimum length in
-       every core clock of a read and a write handshake
+       every core clock of a read and a write handshake, and
+       ``+test=resets +seed=1`` and ``+seed=2``: each reset in mid-traffic
    * - R5
      - Slice 1 sees ``adc_valid`` one clock after slice 0. Its own output n
        reaches the add stage one clock after upstream output n, so every sum
@@ -119,7 +120,8 @@ Findings on the plan
      - minor
      - ``adc_data`` passes through as many registers as its valid, equal in
        every channel.
-     - ``+test=random +seed=1``: random ``adc_data`` outside the valid cycles
+     - Every bench run: random ``adc_data`` and ``adc_start`` outside the
+       valid cycles
    * - R11
      - A line start latched as a word address makes every pointer read one
        sample early when sample 0 is odd.
@@ -191,9 +193,9 @@ specification settles it.
      - serious
      - Core reset reaches the port front end through a synchronizer on
        ``port_clk``, and ``reg_rdata`` has no reset.
-     - ``+test=handshake_reset +seed=1``: core reset alone during a read, with
-       ``reg_ack`` and ``reg_rdata`` changing only on ``port_clk`` edges and no
-       partly cleared data while ``reg_ack`` is high
+     - ``+test=handshake_reset +seed=1`` and ``+test=resets``: core reset
+       alone during a read, with ``reg_ack`` and ``reg_rdata`` changing only on
+       ``port_clk`` edges and no partly cleared data while ``reg_ack`` is high
    * - S4
      - A port reset during a write can put a wrong value into a core register,
        because address and data come straight from the pins.
@@ -201,4 +203,5 @@ specification settles it.
      - Address, write and data are captured with ``reg_req`` in ``port_clk``
        registers without reset, which hold while the front end is in reset.
      - ``+test=handshake_reset +seed=1``: port reset during a write while the
-       pins change, and no core register takes a value that was not written
+       pins change and the request is dropped, and no core register takes a
+       value that was not written
