@@ -73,7 +73,7 @@ set clock_bottom_layer Metal3
 # placement
 set place_density 0.45
 set eco_padding 4
-set eco_patterns {*u_trunc* u_psum.add_* u_regfile.status*}
+set eco_patterns {*.u_channel.product* *.u_channel.term* u_psum.add_* u_regfile.status*}
 set band_rows 16
 set band_groups {
     0.0 0 {u_psum.input_*}

@@ -9,7 +9,7 @@ set cell_lib [lindex $slow_libs 0]
 foreach lib $slow_libs {
     read_liberty -lib $lib
 }
-read_slang --top $design -G CHANNELS=$channels {*}$rtl_files
+read_slang --threads 4 --top $design -G CHANNELS=$channels {*}$rtl_files
 hierarchy -check -top $design
 
 # generic
