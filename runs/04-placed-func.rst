@@ -1,7 +1,7 @@
 Placed setup in func
 ====================
 
-The full flow at commit 43ee348 (RTL of commit 98a7648) placed the slice
+The full flow at commit acdeecd (RTL of commit 98a7648) placed the slice
 through repair and detailed placement. Setup in func at the slow corner, with
 scan flops, clock gates, 5% derates, 250 ps of setup uncertainty, ideal clocks
 and placement parasitics (``make report``), is met by 24 ps. The RTL commits

@@ -7,4 +7,4 @@
 | 02-first-placement, 0.45 and band | 6815c32, RTL 659c280 | detailed placement | +0.867 | 0 | not run | not run | not run | 962,269 | 51,445 |
 | 03-ci-audit, before | 6815c32, RTL 98a7648 | global placement, audit failed | not judged | not judged | not run | not run | not run | not measured | not measured |
 | 03-ci-audit, after | 43ee348, RTL 98a7648 | global placement (ci) | not judged | not judged | not run | not run | not run | 889,671 at the start | 41,371 at synthesis |
-| 04-placed-func | 43ee348, RTL 98a7648 | detailed placement | +0.024 | 0 | not run | not run | not run | 958,852 | 50,871 |
+| 04-placed-func | acdeecd, RTL 98a7648 | detailed placement | +0.024 | 0 | not run | not run | not run | 958,852 | 50,871 |
