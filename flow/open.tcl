@@ -8,7 +8,7 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 
-# read the previous stage's database, or the netlist for the first one
+# each stage starts from the database of the one before
 proc open_stage {previous} {
     global build_dir design
     read_db $build_dir/$previous/$design.odb
