@@ -524,7 +524,10 @@ class Stimulus:
 
 def release_edge(edge, length_ps):
     """Last edge before the release of a reset that the testbench asserts before edge."""
-    return edge - 1 + (PERIOD_PS // 2 + 1000 + length_ps) // PERIOD_PS
+    offset = PERIOD_PS // 2 + 1000 + length_ps
+    if min(offset % PERIOD_PS, PERIOD_PS - offset % PERIOD_PS) < 100:
+        raise ScenarioError("reset released within 100 ps of an edge")
+    return edge - 1 + offset // PERIOD_PS
 
 
 def simulate(stimulus, channels=CHANNELS):
@@ -540,7 +543,6 @@ def simulate(stimulus, channels=CHANNELS):
     reads = []
     open_reads = []
     blocked = -1
-    guard = []
     for edge in range(0, last + 1):
         model.run_events(edge)
         commands = by_edge.get(edge, [])
@@ -551,9 +553,6 @@ def simulate(stimulus, channels=CHANNELS):
             index = (edge - stream[0]) // 4
             key = index % stream[2] if stream[2] else index
             data = [sample_value(stream[1], key, channel, stream[3]) for channel in range(channels)]
-            for low, high in guard:
-                if low <= edge <= high:
-                    raise ScenarioError("sample at edge %d near a reset release" % edge)
             if edge > blocked:
                 if edge in starts and quiet:
                     raise ScenarioError("line start at edge %d during a write" % edge)
@@ -564,9 +563,6 @@ def simulate(stimulus, channels=CHANNELS):
             if op == STREAM_OFF:
                 stream = None
             elif op == UPSTREAM:
-                for low, high in guard:
-                    if low <= edge <= high:
-                        raise ScenarioError("upstream sum at edge %d near a reset release" % edge)
                 if edge > blocked:
                     model.upstream(edge, argument)
             elif op == WRITE:
@@ -593,8 +589,8 @@ def simulate(stimulus, channels=CHANNELS):
                 model.core_reset(edge - 1)
                 open_reads = [(entry, model.changes) for entry, _ in open_reads
                               if entry[1] not in (CONTROL, STATUS, LINE_COUNT)]
+                # samples and upstream sums up to the second edge after the release are ignored
                 blocked = release_edge(edge, argument) + 2
-                guard.append((blocked - 3, blocked + 1))
                 quiet = {}
             elif op == PORT_RESET:
                 pass
