@@ -6,7 +6,7 @@ Design
 ======
 
 ``rbf_slice`` is one slice of the receive beamformer of a 64-element
-ultrasound probe ASIC. It takes the samples of CHANNELS elements (8 as built)
+ultrasound probe ASIC. It takes the samples of CHANNELS elements (6 as built)
 and forms two receive lines at once. Every channel delays its samples through
 its own SRAM ring, interpolates them to a fine delay with a four-tap polyphase
 FIR per line and weights them with an apodization gain. For each line an adder
@@ -36,6 +36,12 @@ to prime its windows, when outputs are due and when the aperture opens.
 CHANNELS may be set from 5 to 8. The adder trees always have three levels, so
 the timing in this document holds for every value in that range. Each channel
 has one SRAM, so the slice holds CHANNELS macros.
+
+CHANNELS is 6 in the built slice. The first full-size placement at 8 channels
+gave 50,871 placed cells (41,371 at synthesis), and the count scales with the
+channels, so 6 channels come nearest the size of about 31,000 cells that the
+requirements set (Requirements, Function). At 6 channels the first revision
+also adds about 6 x 37 cells, well inside its limit of 300 instances.
 
 Numbers in this document are two's complement where they are called signed.
 A format m.f has m integer bits and f fraction bits. "Clock e" names a rising

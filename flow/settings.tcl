@@ -23,7 +23,7 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set thread_count 8
 
 # synthesis
-set channels 8
+set channels 6
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6
 set core_period_ps 8333

@@ -1,5 +1,5 @@
 module rbf_slice #(
-    parameter int CHANNELS = 8
+    parameter int CHANNELS = 6
 ) (
     input  logic                   core_clk,
     input  logic                   core_rst_n,
