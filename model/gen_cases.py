@@ -144,7 +144,7 @@ def workload():
     angle = math.radians(12)
     channels = {}
     for channel in range(CHANNELS):
-        x = (channel - 3.5) * pitch
+        x = (channel - (CHANNELS - 1) / 2) * pitch
         # delay of the echo from depth r at angle, against the slice centre, in samples
         def delay(r):
             return (math.sqrt(r * r + x * x - 2 * r * x * math.sin(angle)) - r) / sound * rate_hz
@@ -158,7 +158,7 @@ def workload():
         hann = 0.5 - 0.5 * math.cos(2 * math.pi * (channel + 0.5) / CHANNELS)
         channels[channel] = focus(pos=6.0 + d0, rate=rate, accel=accel,
                                   steer=(-1.375 + 0.25 * channel, 0.625 - 0.125 * channel),
-                                  apod=int(40 + 215 * hann), aperture=abs(channel - 3.5) * 24)
+                                  apod=int(40 + 215 * hann), aperture=abs(channel - (CHANNELS - 1) / 2) * 24)
     for fields in channels.values():
         fields["aperture"] = int(fields["aperture"])
     delay = minimum_delay(channels.values())
@@ -278,7 +278,7 @@ def priming():
     st.stream_on(seed=0x5EED0003)
     case.idle_until(st.stream + 4 * 1100)
     others = {3: focus(pos=0.0, rate=1.0, steer=(-0.5, 0.0), apod=17),
-              6: focus(pos=0.25, rate=1.0, apod=33)}
+              CHANNELS - 1: focus(pos=0.25, rate=1.0, apod=33)}
     parity = 0
     for pos in (0.0, 0.5, 1.0, 1.5, 2.0):
         for rate in (1.0, 0.5):
@@ -309,7 +309,7 @@ def spacing():
     for head in (True, False):
         case.configure(delay=delay + 1, length=24, channels=channels, head=head)
         upstream = None if head else 7
-        for under in (0, 1, 0, 1):
+        for under in (0, 1, 0, 2, 1):
             start, _ = case.line(upstream=upstream)
             st.edge = start
             case.line_end = start + 4 * (case.delay + case.length + 6 - under)
@@ -433,7 +433,7 @@ def limits():
 
     # aperture start inside the line, at 0 and beyond the line
     aperture = {c: focus(pos=1.0 + c, rate=1.0, apod=255 - c, aperture=a)
-                for c, a in enumerate((0, 1, 5, 17, 31, 8191, 2, 3))}
+                for c, a in enumerate((0, 1, 5, 17, 31, 8191, 2, 3)[:CHANNELS])}
     run(minimum_delay(aperture.values()), 32, aperture)
 
     # line lengths of 1 and 0
@@ -447,7 +447,7 @@ def limits():
     # a long line, where the acceleration needs every fraction bit
     slow = {c: focus(pos=1.0, rate=1.0) for c in range(CHANNELS)}
     slow.update({0: focus(pos=2.0, rate=0.9, accel=0.1 / 4096 + 1.0 / (1 << 27), apod=255),
-            1: focus(pos=3.0, rate=0.95, accel=0.05 / 4096 - 3.0 / (1 << 28), apod=255),
+                 1: focus(pos=3.0, rate=0.95, accel=0.05 / 4096 - 3.0 / (1 << 28), apod=255),
                  4: focus(pos=1.0, rate=0.97, accel=0.03 / 4096, steer=(0.125, -0.875), apod=180)})
     run(minimum_delay(slow.values()), 4096, slow)
     finish(case)

@@ -5,7 +5,7 @@ Edges are numbered as the testbench counts rising edges of core_clk. An input
 what the slice shows in the clock after e.
 """
 
-CHANNELS = 8
+CHANNELS = 6
 PERIOD_PS = 8333
 MASK24 = (1 << 24) - 1
 MASK32 = (1 << 32) - 1
