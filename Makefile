@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture ci-place ci FORCE
+	check-floorplan-bad early picture ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -112,7 +112,24 @@ ci-place:
 	$(MAKE) BUILD=build/ci FLOW_MODE=ci chains
 	$(MAKE) BUILD=build/ci FLOW_MODE=ci AUDIT_STAGE=chains audit check-floorplan check-floorplan-bad
 
-ci: ci-place
+ci-physical: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/ci/chains/$(DESIGN).odb --out build/ci/early -j 4
+
+# bench and mutants beside the placement, so that the two share the machine
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function -j 6
+
+ci:
+	@mkdir -p build/ci
+	$(MAKE) ci-function > build/ci/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-physical > build/ci/physical.log 2>&1 & physical=$$!; \
+	passed=0; failed=0; \
+	for job in function:$$function physical:$$physical; do \
+		if wait $${job#*:}; then passed=$$((passed + 1)); echo "ci: $${job%%:*} passed"; \
+		else failed=$$((failed + 1)); echo "ci: $${job%%:*} FAILED"; tail -n 40 build/ci/$${job%%:*}.log; fi; \
+	done; \
+	grep -h '^SIGNOFF' build/ci/function.log build/ci/physical.log || true; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 FORCE:
