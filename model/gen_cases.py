@@ -450,6 +450,10 @@ def limits():
                  1: focus(pos=3.0, rate=0.95, accel=0.05 / 4096 - 3.0 / (1 << 28), apod=255),
                  4: focus(pos=1.0, rate=0.97, accel=0.03 / 4096, steer=(0.125, -0.875), apod=180)})
     run(minimum_delay(slow.values()), 4096, slow)
+
+    # a start after more than 32,768 samples without one, where the period count stops
+    case.idle_until(case.line_end + 4 * 32800)
+    run(minimum_delay(aperture.values()), 16, aperture)
     finish(case)
 
 
@@ -612,7 +616,7 @@ def random_lines(seed):
     st = case.stimulus
     st.stream_on(seed=seed * 16 + 3)
     case.idle_until(st.stream + 4 * 1100)
-    for index in range(14):
+    for index in range(30):
         channels = {}
         for c in range(CHANNELS):
             channels[c] = focus(pos=rng.uniform(0, 40), rate=rng.uniform(0.7, 1.0),
