@@ -124,6 +124,7 @@ module rbf_channel (
         .clk(clk),
         .rst_n(rst_n),
         .slot(slot),
+        .slot_restart(adc_valid_in),
         .sample_valid(sample_valid),
         .sample_start(sample_start),
         .line_start(period_start),

@@ -2,6 +2,7 @@ module rbf_focus (
     input  logic        clk,
     input  logic        rst_n,
     input  logic [3:0]  slot,
+    input  logic        slot_restart,
     input  logic        sample_valid,
     input  logic        sample_start,
     input  logic        line_start,
@@ -34,12 +35,15 @@ module rbf_focus (
     logic        range0;
     logic        range1;
 
+    logic        step_low;
+    logic        step_high;
+    logic        step_position;
     logic        step_carry;
     logic [20:0] step_left;
     logic [20:0] step_right;
     logic        step_carry_in;
     logic [21:0] step_sum;
-    logic [20:0] rate_high_sum;
+    logic [11:0] rate_high_sum;
     logic [15:0] steer;
     logic [15:0] offset_sum;
     logic [12:0] address_sum;
@@ -60,40 +64,48 @@ module rbf_focus (
         end
     end
 
-    // one adder steps the position in two halves and then the rate in two halves
-    always_comb begin
-        if (slot[1]) begin
-            step_left = position[20:0];
-            step_right = rate[20:0];
-            step_carry_in = 1'b0;
-        end else if (slot[2]) begin
-            step_left = {1'b0, position[40:21]};
-            step_right = {13'd0, rate[28:21]};
-            step_carry_in = step_carry;
-        end else if (slot[3]) begin
-            step_left = {5'd0, rate[15:0]};
-            step_right = {5'd0, acceleration[15:0]};
-            step_carry_in = 1'b0;
+    // The adder selects are registered from the next slot, so no slot decode sits
+    // ahead of the carry. Low and high are separate flops to split their fanout.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_low <= 1'b0;
+            step_high <= 1'b1;
+            step_position <= 1'b0;
         end else begin
-            step_left = {8'd0, rate[28:16]};
-            step_right = {{5{acceleration[31]}}, acceleration[31:16]};
-            step_carry_in = step_carry;
+            step_low <= !slot_restart && (slot[0] || slot[2]);
+            step_high <= slot_restart || slot[1] || slot[3];
+            step_position <= !slot_restart && (slot[0] || slot[1]);
         end
     end
 
+    // one adder steps the position in two halves and then the rate in two halves
+    assign step_left = step_low ? rate[20:0] : {13'd0, rate[28:21]};
+
+    always_comb begin
+        if (step_position) begin
+            step_right = step_high ? {1'b0, position[40:21]} : position[20:0];
+        end else begin
+            step_right = step_high ? {{10{acceleration[31]}}, acceleration[31:21]} : acceleration[20:0];
+        end
+    end
+
+    assign step_carry_in = step_high && step_carry;
     assign step_sum = {1'b0, step_left} + {1'b0, step_right} + {21'd0, step_carry_in};
-    assign rate_high_sum = step_sum[20:0];
     assign loaded_rate = (start_rate > RATE_ONE) ? RATE_ONE : start_rate;
+
+    // The rate is split at bit 21, so the high step adds at most 12 bits and its
+    // sign is bit 11. The saturation then never waits for a 21-bit carry.
+    assign rate_high_sum = step_sum[11:0];
 
     // the rate is held within 0 and 1.0
     always_ff @(posedge clk) begin
         if (slot[0] && line_output) begin
-            if (rate_high_sum[20]) begin
+            if (rate_high_sum[11]) begin
                 rate <= '0;
-            end else if (rate_high_sum > 21'd4096 || (rate_high_sum == 21'd4096 && rate[15:0] != 16'd0)) begin
+            end else if (rate_high_sum > 12'd128 || (rate_high_sum == 12'd128 && rate[20:0] != 21'd0)) begin
                 rate <= RATE_ONE;
             end else begin
-                rate[28:16] <= rate_high_sum[12:0];
+                rate[28:21] <= rate_high_sum[7:0];
             end
         end
         if (slot[1] && line_output) begin
@@ -107,8 +119,8 @@ module rbf_focus (
             position[40:21] <= step_sum[19:0];
         end
         if (slot[3] && line_output) begin
-            rate[15:0] <= step_sum[15:0];
-            step_carry <= step_sum[16];
+            rate[20:0] <= step_sum[20:0];
+            step_carry <= step_sum[21];
         end
     end
 
