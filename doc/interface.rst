@@ -270,8 +270,8 @@ clock of a register access.
      - the upstream sum passes unchanged, EMPTY is set and the pushed sum stays in the buffer
    * - upstream sum in the clock of the buffer clear
      - added to the oldest entry, then all entries are discarded
-   * - own sum pushed in the clock of a line start
-     - discarded
+   * - own sum pushed at clock a+1 of a line start sampled at clock a, or later, while the old line is still in flight
+     - discarded (see the early start in the specification)
    * - CHAIN_HEAD written during a line
      - acts at once, and sums in flight are then handled by the new role
    * - ``reg_req`` raised while a reset is asserted
