@@ -16,13 +16,13 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture cts ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
 # then, so its date moves with the content and not with the inputs' dates. Of the
 # settings only the kit and the sections that the stage reads count.
-SECTIONS := kit|synthesis|scan replacement|floorplan|pins|power grid|routing layers|placement
+SECTIONS := kit|synthesis|scan replacement|floorplan|pins|power grid|routing layers|placement|clock tree|routing
 define hash_inputs
 	@mkdir -p $(@D)
 	@{ echo "mode $(FLOW_MODE)"; sha256sum $(1); \
@@ -59,6 +59,7 @@ $(eval $(call stage,grid,$(BUILD)/pins/$(DESIGN).odb,,power grid))
 $(eval $(call stage,global_place,$(BUILD)/grid/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement))
 $(eval $(call stage,chains,$(BUILD)/global_place/$(DESIGN).odb,,scan replacement))
 $(eval $(call stage,place,$(BUILD)/chains/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement))
+$(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement|clock tree))
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
@@ -115,9 +116,9 @@ ci-place:
 ci-physical: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/ci/chains/$(DESIGN).odb --out build/ci/early -j 4
 
-# bench and mutants beside the placement, so that the two share the machine
+# bench, coverage and mutants beside the placement, so that the two share the machine
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function -j 6
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
 
 ci:
 	@mkdir -p build/ci
