@@ -4,8 +4,19 @@ set build_dir $::env(BUILD_DIR)
 set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "full"}]
 set_thread_count $thread_count
 
-foreach lib $slow_libs {
-    read_liberty $lib
+# stages from the clock tree on time the slow and the fast corner together
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
 }
 
 # each stage starts from the database of the one before

@@ -80,8 +80,24 @@ set band_groups {
     0.25 0 {u_psum.relay_*}
     0.5 0 {u_psum.add_* u_psum.count* u_psum.newest* u_psum.oldest* own0* own1*}
     1.0 0 {psum_out*}
-    0.125 1 {u_tree*.first[0]*}
-    0.375 1 {u_tree*.first[1]*}
-    0.625 1 {u_tree*.first[2]*}
-    0.875 1 {u_tree*.first[3]*}
 }
+# the first tree level in the rows above, each adder between its two channels
+for {set pair 0} {$pair < $channels / 2} {incr pair} {
+    lappend band_groups [expr {(2 * $pair + 1.0) / $channels}] 1 [list "u_tree*.first\[$pair\]*"]
+}
+
+# clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_fanout_limit 8
+set clock_cluster_size 6
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set eco_leaf_limit 6
+set eco_leaf_reach 150
+set sram_clock_lead 0.7
+set sram_clock_buffer sg13g2_buf_8
+set hold_margin 0.05
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

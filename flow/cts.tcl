@@ -1,0 +1,280 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] open.tcl]
+open_stage place
+read_flow_constraints
+source [file join $flow_dir wire_rc.tcl]
+pad_eco_sites
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+# The SRAM clock pins come off the register tree while it is built, and are hung on an
+# earlier tap afterwards, so that each SRAM is clocked about 0.7 ns ahead of its registers.
+set sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clock_pins $iterm
+    }
+}
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $sram_clock_pins] sram clock pins off the register tree"
+
+# Leaves hold six sinks, not the eight that the fanout limit allows, so that every leaf at
+# an eco site has room for two new flops.
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none
+set_propagated_clock [all_clocks]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc centre_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# latest rising arrival at a pin, in ns
+proc arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest -1e9
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return [expr {$latest * 1e9}]
+}
+
+proc at_eco_site {iterm} {
+    global eco_patterns
+    foreach pattern $eco_patterns {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Leaves at the eco sites keep six sinks at most. Each sink beyond six moves to the nearest
+# leaf within reach that still has room, so that a new flop can later join either one.
+set leaves {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+        set eco 0
+        foreach iterm [clock_sinks $net] {
+            incr eco [at_eco_site $iterm]
+        }
+        dict set leaves $net [list [centre_of $driver] [llength [clock_sinks $net]] [expr {$eco > 0}]]
+    }
+}
+set moved 0
+dict for {net entry} $leaves {
+    lassign $entry position count eco
+    if {!$eco || $count <= $eco_leaf_limit} {
+        continue
+    }
+    set far_first [lsort -integer -decreasing -index 0 [lmap iterm [clock_sinks $net] {
+        lassign [centre_of $iterm] x y
+        list [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}] $iterm
+    }]]
+    foreach far [lrange $far_first 0 [expr {$count - $eco_leaf_limit - 1}]] {
+        set iterm [lindex $far 1]
+        lassign [centre_of $iterm] x y
+        set best NULL
+        set best_distance [expr {$eco_leaf_reach * $dbu}]
+        dict for {other other_entry} $leaves {
+            lassign $other_entry other_position other_count
+            set distance [expr {abs($x - [lindex $other_position 0]) + abs($y - [lindex $other_position 1])}]
+            if {$other ne $net && $other_count < $eco_leaf_limit && $distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} {
+            error "cts: no leaf within $eco_leaf_reach um takes [[$iterm getInst] getName] from [$net getName]"
+        }
+        $iterm disconnect
+        $iterm connect $best
+        dict set leaves $best [lreplace [dict get $leaves $best] 1 2 [expr {[lindex [dict get $leaves $best] 1] + 1}] 1]
+        incr moved
+    }
+    dict set leaves $net [lreplace $entry 1 1 $eco_leaf_limit]
+}
+global_connect
+puts "cts: $moved sinks moved off full leaves at the eco sites"
+estimate_parasitics -placement
+report_worst_slack -max
+
+# registers of each channel that meet the SRAM at its pins
+set register_arrivals {}
+foreach iterm $sram_clock_pins {
+    set sram [$iterm getInst]
+    set times {}
+    foreach pin [$sram getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $sram && [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getName] in [dict values $scan_flops]} {
+                lappend times [arrival [$inst findITerm CLK]]
+            }
+        }
+    }
+    if {[llength $times] == 0} {
+        error "cts: no register meets [$sram getName]"
+    }
+    lappend register_arrivals [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# ungated tree nets, reached from the clock port through buffers alone
+proc ungated {net} {
+    global clock_net
+    while {$net ne $clock_net} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+# Each SRAM clock pin gets a buffer of its own, set beside an ungated tree net so that the
+# net sees one more input and its other sinks keep their arrival, and the buffer drives the
+# wire to the SRAM. The tap is the one whose arrival, plus the buffer and its wire, comes
+# nearest the target. That estimate starts at 0.15 ns and 0.3 ps/um and is corrected from
+# the measured arrival over four rounds, and each SRAM keeps the best tap it was measured on.
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [clock_sinks $net]] >= $clock_fanout_limit - 1 || ![ungated $net]} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lappend taps [list $net [centre_of $driver] [arrival $driver]]
+}
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set buffers {}
+foreach iterm $sram_clock_pins {
+    set sram [$iterm getInst]
+    set buffer [odb::dbInst_create $block $buffer_master [$sram getName]_clock_buffer]
+    set net [odb::dbNet_create $block [$sram getName]_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+}
+
+proc hang {buffer tap} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [lindex $tap 0]
+    $buffer setLocation {*}[lindex $tap 1]
+}
+
+set offsets [lrepeat [llength $buffers] 0.15]
+set best [lrepeat [llength $buffers] {inf {}}]
+for {set round 0} {$round < 4} {incr round} {
+    set chosen {}
+    foreach buffer $buffers register_arrival $register_arrivals offset $offsets {
+        set pin_box [[lindex [clock_sinks [[$buffer findITerm X] getNet]] 0] getBBox]
+        set pick {}
+        set pick_error inf
+        foreach tap $taps {
+            lassign $tap net position time
+            set distance [expr {(abs([lindex $position 0] - [$pin_box xMin]) + abs([lindex $position 1] - [$pin_box yMax])) / double($dbu)}]
+            set estimate [expr {$time + $offset + 0.0003 * $distance}]
+            set error [expr {abs($estimate - ($register_arrival - $sram_clock_lead))}]
+            if {$error < $pick_error} {
+                set pick_error $error
+                set pick [list $tap $estimate]
+            }
+        }
+        hang $buffer [lindex $pick 0]
+        lappend chosen $pick
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set corrected {}
+    set kept {}
+    foreach buffer $buffers register_arrival $register_arrivals offset $offsets pick $chosen previous $best {
+        set measured [arrival [lindex [clock_sinks [[$buffer findITerm X] getNet]] 0]]
+        lappend corrected [expr {$offset + $measured - [lindex $pick 1]}]
+        set error [expr {abs($register_arrival - $measured - $sram_clock_lead)}]
+        lappend kept [expr {$error < [lindex $previous 0] ? [list $error [lindex $pick 0]] : $previous}]
+        puts [format "cts: round %d, %s on %s, sram clock %.3f ns, registers %.3f ns, lead %.3f ns" $round \
+            [$buffer getName] [[lindex $pick 0 0] getName] $measured $register_arrival [expr {$register_arrival - $measured}]]
+    }
+    set offsets $corrected
+    set best $kept
+}
+foreach buffer $buffers entry $best {
+    hang $buffer [lindex $entry 1]
+    puts [format "cts: %s on %s, %.3f ns from the target lead" [$buffer getName] [[lindex $entry 1 0] getName] [lindex $entry 0]]
+}
+
+# propagated clocks from here on, and the budgets counted from the built tree
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min
+
+# repair at both corners, the SRAMs by their own slow and fast views
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach corner $corners {
+    puts "cts: $corner corner"
+    report_checks -scenes $corner -path_delay max -format slack_only
+    report_checks -scenes $corner -path_delay min -format slack_only
+}
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+save_stage cts
