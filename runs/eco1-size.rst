@@ -1,0 +1,37 @@
+Size of the first revision
+==========================
+
+The first revision (round to nearest on each apodized product) changes only
+``rbf_trunc``, one instance per channel, because the RTL keeps the truncation
+stage in its own module after the registered product and keeps bit 3 of that
+product. Its cost was measured by synthesizing ``rbf_trunc`` alone before and
+after ``eco/eco1_round.patch``, with Yosys, ``dfflibmap`` and ``abc`` on the
+kit's slow Liberty (``build/eco/base.ys`` and ``build/eco/eco1.ys``).
+
+::
+
+    base    36 cells
+    eco1    73 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - first revision
+   * - cells in one ``rbf_trunc``
+     - 36
+     - 73
+   * - cells added, 6 channels
+     -
+     - 6 x 37 = 222
+   * - limit on added or moved instances
+     -
+     - 300
+
+The count is of the module synthesized alone. It leaves 78 instances for cells
+that the revision moves. The real count comes from the revision's script on
+the routed database, under the ``[frozen]`` table of its sign-off
+configuration, which has not been run yet. At 8 channels the same module gave
+296 added cells, which left no room for moves and was one reason to build 6
+channels.
