@@ -6,9 +6,15 @@ The first revision (round to nearest on each apodized product) changes only
 stage in its own module after the registered product and keeps bit 3 of that
 product. Its cost was measured by synthesizing ``rbf_trunc`` alone before and
 after ``eco/eco1_round.patch``, with Yosys, ``dfflibmap`` and ``abc`` on the
-kit's slow Liberty (``build/eco/base.ys`` and ``build/eco/eco1.ys``).
+kit's slow Liberty:
 
 ::
+
+    read_slang --top rbf_trunc rtl/rbf_trunc.sv
+    synth -top rbf_trunc
+    dfflibmap -liberty sg13g2_stdcell_slow_1p08V_125C.lib
+    abc -liberty sg13g2_stdcell_slow_1p08V_125C.lib
+    stat
 
     base    36 cells
     eco1    73 cells
