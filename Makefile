@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture cts ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture cts global_route detail_route final gds clock-report clock-report-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -60,6 +60,23 @@ $(eval $(call stage,global_place,$(BUILD)/grid/$(DESIGN).odb,flow/wire_rc.tcl $(
 $(eval $(call stage,chains,$(BUILD)/global_place/$(DESIGN).odb,,scan replacement))
 $(eval $(call stage,place,$(BUILD)/chains/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement))
 $(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement|clock tree))
+$(eval $(call stage,global_route,$(BUILD)/cts/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|routing))
+$(eval $(call stage,detail_route,$(BUILD)/global_route/$(DESIGN).odb,,routing layers|routing))
+
+# the database, DEF and netlist that sign-off reads, and the GDS streamed from them
+$(BUILD)/final/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(FLOW_COMMON) flow/finish.tcl $(BUILD)/detail_route/$(DESIGN).odb,routing)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	@rm -f $@
+	$(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -n 20 $(BUILD)/final/finish.log; exit 1; }
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py
+	$$PYTHON_EXE -c 'import sys, runpy; sys.argv = ["stream"]; runpy.run_path("flow/stream.py", init_globals={"def_file": "$(BUILD)/final/$(DESIGN).def", "gds_file": "$@", "design": "$(DESIGN)"})' \
+		2>&1 | tee $(BUILD)/final/stream.log | grep '^stream'
+
+final: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
@@ -98,6 +115,71 @@ check-floorplan-bad:
 		grep -q '^check: [1-9]' $$log || { echo "$$case: the check did not finish"; tail -n 5 $$log; exit 1; }; \
 		grep '^FAIL' $$log | sed "s|^|$$case: |"; \
 	done
+
+# skew, insertion delay, port registers and SRAM clock lead at both corners
+CLOCK_STAGE ?= cts
+clock-report:
+	STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+		| tee $(BUILD)/$(CLOCK_STAGE)/clock_report.log | grep -E '^(clock|FAIL)'
+
+clock-report-bad:
+	for case in tests/cases/clock_*.tcl; do \
+		log=$(BUILD)/$(CLOCK_STAGE)/clock_$$(basename $$case .tcl).log; \
+		if STAGE=$(CLOCK_STAGE) CASE=$$case $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1; then \
+			echo "$$case: the report passed a bad input"; exit 1; \
+		fi; \
+		grep -q '^clock: [1-9][0-9]* failures' $$log || { echo "$$case: the report did not finish"; tail -n 5 $$log; exit 1; }; \
+		grep '^FAIL' $$log | sed "s|^|$$case: |"; \
+	done
+
+# Every chain shifts a random pattern to scan_out in a four-state simulation of the
+# netlist. The run-time copy of the kit's cell models gives Q a delay of 0.1 ns, because
+# with none the flops behind later clock buffers take the new value of their neighbour.
+SIM_STAGE ?= final
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+sim-netlist:
+	@mkdir -p $(BUILD)/scan_sim
+	SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(SIM_STAGE)/$(DESIGN).odb OUT=$(BUILD)/scan_sim $(OPENROAD) \
+		scripts/scan_chains.tcl 2>&1 | tee $(BUILD)/scan_sim/chains.log | grep -E '^scan|rror'
+	sed -E 's/^(\s*)buf \(Q, int_fwire_IQ\);/\1buf #0.1 (Q, int_fwire_IQ);/' \
+		$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(BUILD)/scan_sim/cells.v
+
+scan-sim: sim-netlist
+	iverilog -g2012 -I $(BUILD)/scan_sim -o $(BUILD)/scan_sim/scan_shift.vvp scripts/scan_shift_tb.sv \
+		$(BUILD)/scan_sim/$(DESIGN).v $(BUILD)/scan_sim/cells.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+		$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+		$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v 2>&1 | grep -v 'sorry: ifnone' || true
+	vvp -n $(BUILD)/scan_sim/scan_shift.vvp | tee $(BUILD)/scan_sim/sim.log | grep -E '^scan|FATAL|Error'
+	grep -q '^scan: PASS' $(BUILD)/scan_sim/sim.log
+
+scan-sim-bad:
+	$(MAKE) BUILD=$(BUILD) SIM_STAGE=$(SIM_STAGE) scan-sim CASE=tests/cases/scan_enable_cut.tcl > $(BUILD)/scan_sim_bad.log 2>&1 \
+		&& { echo "scan-sim passed a broken chain"; exit 1; } || grep -E '^scan: (FAIL|chain [0-9]+, cycle)' $(BUILD)/scan_sim_bad.log | head -3
+
+# psum_out_valid and reg_ack known from the first clock of a reset on, in four states
+reset-sim: sim-netlist
+	iverilog -g2012 -o $(BUILD)/scan_sim/reset.vvp scripts/reset_tb.sv \
+		$(BUILD)/scan_sim/$(DESIGN).v $(BUILD)/scan_sim/cells.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+		$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+		$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v 2>&1 | grep -v 'sorry: ifnone' || true
+	vvp -n $(BUILD)/scan_sim/reset.vvp | tee $(BUILD)/scan_sim/reset.log | grep -E '^reset|FATAL|Error'
+	grep -q '^reset: PASS' $(BUILD)/scan_sim/reset.log
+
+reset-sim-bad:
+	$(MAKE) BUILD=$(BUILD) SIM_STAGE=$(SIM_STAGE) reset-sim CASE=tests/cases/reset_cut.tcl > $(BUILD)/reset_sim_bad.log 2>&1 \
+		&& { echo "reset-sim passed an output without reset"; exit 1; } || grep -E '^reset: ' $(BUILD)/reset_sim_bad.log | head -3
+
+# registers on every path from psum_in to psum_out, at most four
+latency:
+	SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(SIM_STAGE)/$(DESIGN).odb $(OPENROAD) scripts/psum_latency.tcl \
+		2>&1 | tee $(BUILD)/$(SIM_STAGE)/latency.log | grep -E '^(latency|FAIL)'
+
+latency-bad:
+	if SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(SIM_STAGE)/$(DESIGN).odb CASE=tests/cases/latency_extra_stage.tcl \
+		$(OPENROAD) scripts/psum_latency.tcl > $(BUILD)/$(SIM_STAGE)/latency_bad.log 2>&1; then \
+		echo "latency passed an extra stage"; exit 1; \
+	fi
+	grep '^FAIL' $(BUILD)/$(SIM_STAGE)/latency_bad.log | head -3
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(AUDIT_STAGE)/$(DESIGN).odb --out $(BUILD)/early -j 4

@@ -1,0 +1,35 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] open.tcl]
+open_stage cts
+set ::clock_tree_built 1
+read_flow_constraints
+source [file join $flow_dir wire_rc.tcl]
+
+# Routing resources are cut hardest on the crowded lower layers, which keeps the detailed
+# router's work on Metal2 short.
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -critical_nets_percentage 20 \
+    -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
+
+# diodes where the antenna rules need them, and the routes mended around them
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_connect
+check_antennas
+
+# timing on global-route parasitics
+estimate_parasitics -global_routing
+foreach corner $corners {
+    puts "global route: $corner corner"
+    report_checks -scenes $corner -path_delay max -format slack_only
+    report_checks -scenes $corner -path_delay min -format slack_only
+}
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+save_stage global_route
