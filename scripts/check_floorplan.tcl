@@ -53,7 +53,7 @@ proc source_net {net {through {}}} {
             return $net
         }
         set master [[[$driver getInst] getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             set net [[[$driver getInst] findITerm A] getNet]
         } elseif {$master in $through} {
             set net [[[$driver getInst] findITerm CLK] getNet]
@@ -260,6 +260,9 @@ item layers {
             }
         }
     }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             foreach swire [$net getSWires] {
@@ -270,9 +273,13 @@ item layers {
                 }
             }
         } elseif {[set wire [$net getWire]] ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                    error "[$net getName] is routed on [[$shape getTechLayer] getName]"
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $shape]} {
+                    set layer [$shape cget -layer]
+                    if {[$layer getRoutingLevel] > $top_level} {
+                        error "[$net getName] is routed on [$layer getName]"
+                    }
                 }
             }
         }
