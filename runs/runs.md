@@ -8,3 +8,7 @@
 | 03-ci-audit, before | 6815c32, RTL 98a7648 | global placement, audit failed | not judged | not judged | not run | not run | not run | not measured | not measured |
 | 03-ci-audit, after | 43ee348, RTL 98a7648 | global placement (ci) | not judged | not judged | not run | not run | not run | 889,671 at the start | 41,371 at synthesis |
 | 04-placed-func | acdeecd, RTL 98a7648 | detailed placement | +0.024 | 0 | not run | not run | not run | 958,852 | 50,871 |
+| 05-six-channels | 39d3003, RTL 62861ac | detailed placement | +0.713 | 0 | not run | not run | not run | 731,798 | 38,270 |
+| 06-first-route, after the tree | a4b63ee, RTL 62861ac | clock tree and repair | +0.57 | 0 | +0.05 (fast) | not run | not run | not measured | not measured |
+| 06-first-route, global route | a4b63ee, RTL 62861ac | global route | +0.11 | 0 | +0.03 (fast) | 0 | not run | not measured | not measured |
+| 06-first-route, sign-off | a4b63ee, RTL 62861ac | GDS, signoff run | -0.572 | -1.877 | -0.103 (shift, slow) | 0 | 0 router violations, deck not ended | 790,725 | 40,528 |
