@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture cts global_route detail_route final gds clock-report clock-report-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture cts global_route detail_route final gds clock-report clock-report-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -180,6 +180,22 @@ latency-bad:
 		echo "latency passed an extra stage"; exit 1; \
 	fi
 	grep '^FAIL' $(BUILD)/$(SIM_STAGE)/latency_bad.log | head -3
+
+# hand-off views: LEF, netlist, SDC, and SPEF and Liberty for each corner, one session each
+views: $(BUILD)/final/$(DESIGN).odb
+	for corner in slow fast; do \
+		CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/final/views_$$corner.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/final/views_$$corner.log; exit 1; }; \
+	done
+	ls $(BUILD)/views
+
+# a clean build to GDS, the sign-off run, and the project's own checks on the routed slice
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || status=$$?; \
+	$(MAKE) AUDIT_STAGE=final CLOCK_STAGE=final check-floorplan clock-report latency latency-bad \
+		scan-sim scan-sim-bad reset-sim reset-sim-bad clock-report-bad check-floorplan-bad || status=1; \
+	exit $$status
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(AUDIT_STAGE)/$(DESIGN).odb --out $(BUILD)/early -j 4

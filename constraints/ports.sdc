@@ -3,8 +3,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# every port, clocks included
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Every port has a driver, clocks included, except in the session that writes the timing
+# views, where the chip top counts its own drivers.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # on-chip variation

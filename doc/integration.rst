@@ -13,26 +13,26 @@ Outline
 -------
 
 The outline is a 5:1 rectangle, long side east-west. The core is sized so
-that the standard cells after scan replacement and the eight SRAMs fill 46% of
+that the standard cells after scan replacement and the SRAMs, one a channel, fill 46% of
 it, and is inset from the die edge by 16 sites (7.68 um) east and west and by
 two rows (7.56 um) north and south, which leaves room for pin access.
 
-From the first full-size synthesis (0.894 mm2 of cells after scan replacement)
-and the SRAMs (8 x 416.64 x 191.34 um, 0.638 mm2):
+At six channels (0.680 mm2 of cells after scan replacement) and the SRAMs
+(6 x 416.64 x 191.34 um, 0.478 mm2):
 
-* core area = (0.894 + 0.638) / 0.46 = 3.33 mm2,
-* a die height H with 5H x H and the insets around 3.33 mm2 of core, rounded
-  to whole rows of 3.78 um: 214 rows,
-* core 4,104.48 x 808.92 um, utilization 46.1%,
-* die 4,120.20 x 824.04 um.
+* core area = (0.680 + 0.478) / 0.46 = 2.52 mm2,
+* a die height H with 5H x H and the insets around 2.52 mm2 of core, rounded
+  to whole rows of 3.78 um: 186 rows,
+* core 3,575.52 x 703.08 um, utilization 46.1%,
+* die 3,591.00 x 718.20 um.
 
 The figures follow the cell area until RTL freeze, when the outline is fixed.
 The floorplan script derives them again on every run and prints them.
 
 The SRAMs stand in one row on the south edge of the core, orientation MX, with
 channel 0 at the west end. Each is centred in its channel's column where the
-gaps allow. At the current size all gaps are 96.5 um, and the row leaves
-48.2 um at each end.
+gaps allow. At the current size all gaps are 179.3 um, and the row leaves
+89.6 um at each end.
 
 Pins
 ----
@@ -54,16 +54,16 @@ die's lower left corner.
      - ``adc_data[12c]`` to ``adc_data[12c+11]`` for channel c
      - Metal2
      - 1.92 um apart, centred above the SRAM of channel c (channel 0 from
-       x = 253.44 to 274.56, each channel 513.12 um east of the one before)
+       x = 295.20 to 316.32, each channel 595.68 um east of the one before)
    * - north
      - ``adc_valid``, ``adc_start``, ``core_clk``, ``core_rst_n``
      - Metal2
-     - 3.84 um apart, x = 2,054.40 to 2,065.92
+     - 3.84 um apart, x = 1,789.92 to 1,801.44
    * - west
      - ``psum_in[0]`` to ``psum_in[23]``, ``psum_in_valid``, ``psum_in[24]``
        to ``psum_in[47]``
      - Metal3
-     - 1.68 um apart, y = 468.30 to 548.94, ``psum_in_valid`` at 508.62
+     - 1.68 um apart, y = 415.38 to 496.02, ``psum_in_valid`` at 455.70
    * - east
      - ``psum_out[0]`` to ``psum_out[23]``, ``psum_out_valid``,
        ``psum_out[24]`` to ``psum_out[47]``
@@ -76,8 +76,8 @@ die's lower left corner.
        ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[15]``, ``scan_out[0]`` to
        ``scan_out[7]``
      - Metal2 and Metal4, alternating from Metal2
-     - 0.96 um apart, x = 2,030.40 to 2,089.92, inside the centre gap between
-       the SRAMs of channels 3 and 4
+     - 0.96 um apart, x = 1,765.92 to 1,825.44, inside the centre gap between
+       the SRAMs of channels 2 and 3
 
 The south pins alternate between the two layers, so that pins on one layer are
 1.92 um apart. The partial-sum pins sit at the height of the east-west band in
@@ -88,7 +88,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps, 10 um wide, which run the
 full height of the die. Each net has one strap every 75.6 um: ``VSS`` from
-x = 21.58 um and ``VDD`` from x = 59.38 um (left edges), 54 straps each, which
+x = 21.58 um and ``VDD`` from x = 59.38 um (left edges), 48 and 47 straps, which
 the floorplan script places from the core width. The chip top connects to them
 from TopMetal2 with its own vias. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are
 tied to ``VDD`` and ``VSS!`` to ``VSS`` inside the block, through Metal5 straps
@@ -101,3 +101,16 @@ Signals use Metal1 to Metal5, with Metal2 and Metal4 vertical and Metal3 and
 Metal5 horizontal. The block's supply straps use Metal1 (rails), Metal5 (over
 the SRAM row) and TopMetal1. TopMetal2 is left free for the chip top, and no
 wire of the block lies on it.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final database to
+``build/flow/views/``: the abstract (``rbf_slice.lef``), the netlist
+(``rbf_slice.v``), the constraints as read (``rbf_slice.sdc``), and a SPEF
+and a Liberty timing model for each of the slow and the fast corner. Each
+corner's model is written in a session that has only that corner loaded, from
+the functional constraints without port drivers, so the top adds its own
+drivers once. The SPEF of both corners comes from the kit's nominal
+extraction rules and holds the same values, so the corner spread of wire
+capacitance (about 12% either way) is not in the views.
