@@ -121,6 +121,13 @@ exactly four registers from every ``psum_in`` pin to ``psum_out``, the
 floorplan and scan check passes, the scan shift simulation checks 9,251 bits
 on all eight chains, and the four-state simulation finds ``psum_out_valid``
 and ``reg_ack`` known in all 421 samples through and after reset. Each was
-also seen to fail on its case in tests/cases. The clock report ran on
-placement parasitics after the tree, not on the routed design. DRC had not
-ended when this record was written, and the hand-off views were not written.
+also seen to fail on its case in tests/cases. The clock report on the final
+database (placement parasitics, not extracted ones) gives a skew of 0.219 ns
+at the slow corner and SRAM leads of 0.533 to 0.800 ns. The hand-off views
+were written from this database by the commands of ``make views``, run by
+hand: the slow session reads a setup slack of -0.64 ns and the fast one a
+hold slack of -0.02 ns on the nominal extraction.
+
+DRC had not ended when this record was written. The front-end, back-end and
+well decks and three of the six tiles of the extra rules had ended, each with
+no marker, and three tiles of the extra rules were still running.
