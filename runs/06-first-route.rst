@@ -129,5 +129,6 @@ hand: the slow session reads a setup slack of -0.64 ns and the fast one a
 hold slack of -0.02 ns on the nominal extraction.
 
 DRC had not ended when this record was written. The front-end, back-end and
-well decks and three of the six tiles of the extra rules had ended, each with
-no marker, and three tiles of the extra rules were still running.
+well decks and five of the six tiles of the extra rules had ended, each with
+no marker, and one tile of the extra rules was still running after 35
+minutes.

@@ -11,5 +11,5 @@
 | 05-six-channels | 39d3003, RTL 62861ac | detailed placement | +0.713 | 0 | not run | not run | not run | 731,798 | 38,270 |
 | 06-first-route, after the tree | a4b63ee, RTL 62861ac | clock tree and repair | +0.57 | 0 | +0.05 (fast) | not run | not run | not measured | not measured |
 | 06-first-route, global route | a4b63ee, RTL 62861ac | global route | +0.11 | 0 | +0.03 (fast) | 0 | not run | not measured | not measured |
-| 06-first-route, sign-off | a4b63ee, RTL 62861ac | GDS, signoff run | -0.572 | -1.877 | -0.103 (shift, slow) | 0 | 0 router violations, 0 deck markers so far (3 extra tiles not ended) | 790,725 | 40,528 |
+| 06-first-route, sign-off | a4b63ee, RTL 62861ac | GDS, signoff run | -0.572 | -1.877 | -0.103 (shift, slow) | 0 | 0 router violations, 0 deck markers so far (1 extra tile not ended) | 790,725 | 40,528 |
 | 07-extracted-wires | 0044cf7 and the changes in its record | clock tree, stopped | -0.09 (placement) | -0.09 | not run | not run | not run | not measured | not measured |
