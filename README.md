@@ -37,7 +37,7 @@ The design is not signed off: no run of `signoff` has yet given SIGNOFF PASS.
 | routing, LVS | no marker, no open or short | routed with 0 violations, LVS passed | 06-first-route, sign-off |
 | antennas | no violation | 5 nets over the ratio of 200 | 06-first-route, sign-off |
 | slew and capacitance | Liberty's limits | up to 541.9 fF against 300 on the partial-sum wires | 06-first-route, sign-off |
-| DRC (kit deck) | no marker | no marker in the decks that ended; three tiles of the extra rules had not ended | 06-first-route, sign-off |
+| DRC (kit deck) | no marker | no marker in the decks that ended; one of six tiles of the extra rules had not ended when the run was stopped | 06-first-route, sign-off |
 | bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.6% branches; 30 of 30, 18 of 20 | bench runs of the function checks |
 
 ## Status
