@@ -32,7 +32,15 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-abc -liberty $cell_lib -constr $constraint_file -D $core_period_ps \
+
+# The stock script's dc2 rewrites the prefix adders into ripple carries, which are smaller
+# but took 7 ns of the period once placed, so mapping starts from the structure as built.
+set script_file $stage_dir/abc.script
+set handle [open $script_file w]
+puts $handle [join [list strash "&get -n" "&fraig -x" "&put" scorr strash "&get -n" "&dch -f" \
+    "&nf -D $abc_delay_ps" "&put" buffer "upsize -D $abc_delay_ps" "dnsize -D $abc_delay_ps" "stime -p"] "\n"]
+close $handle
+abc -liberty $cell_lib -constr $constraint_file -script $script_file \
     {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 splitnets
 opt_clean -purge
