@@ -438,7 +438,10 @@ the SRAM pins, the windows, FIRs and apodization above them, and the focus
 unit and the channel registers near the north edge under the channel's ADC
 pins. The adder trees and the partial-sum path share one east-west band across
 the middle of the logic region, with the tree roots and the add stage at the
-centre and the partial-sum pins at the band's height on both edges.
+centre and the partial-sum pins at the band's height on both edges. The relay
+register stands at three eighths of the core width, 0.45 mm from the add
+stage, because the add stage's adder follows its wire while the 1.35 mm from
+the input register is wire alone.
 
 Pins and layers
 ---------------

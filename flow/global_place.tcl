@@ -14,9 +14,11 @@ foreach tie [list $tie_low $tie_high] {
 global_connect
 
 # The partial-sum registers and the adder trees are set along the east-west band: the
-# partial sums in the rows at the height of their pins (input at the west edge, relay at a
-# quarter, add stage and tree roots at the centre, output at the east edge), and the first
-# tree level in the rows above, between the two channels that each adder takes. They hold still while the rest
+# partial sums in the rows at the height of their pins (input at the west edge, relay at
+# three eighths, add stage and tree roots at the centre, output at the east edge), and the
+# first tree level in the rows above, between the two channels that each adder takes. The
+# relay stands near the add stage because the adder's own delay comes after it, while the
+# stage before it is wire alone. They hold still while the rest
 # is placed around them, and are free to move again afterwards.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -27,9 +27,19 @@ proc open_stage {previous} {
 
 # The flow leaves the scan controls free, so that it buffers their nets and repairs the
 # shift paths as well; the modes hold them only at sign-off.
+# The scan inputs and outputs get the budgets of the shift mode at their minimum as well, so
+# that the flow repairs their hold paths, which the functional constraints leave unchecked.
 proc read_flow_constraints {} {
     read_constraints func
     unset_case_analysis [get_ports {scan_en scan_mode}]
+    set core_outside [at_mean_arrival core_clk]
+    set port_outside [at_mean_arrival port_clk]
+    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+    set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+    set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[7]}]
 }
 
 proc save_stage {stage} {

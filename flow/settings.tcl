@@ -26,7 +26,8 @@ set thread_count 8
 set channels 6
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6
-set core_period_ps 8333
+# ABC maps to a delay target without wires, which take about half as much again once placed
+set abc_delay_ps 4000
 
 # scan replacement
 set scan_flops {
@@ -73,11 +74,16 @@ set clock_bottom_layer Metal3
 # placement
 set place_density 0.45
 set eco_padding 4
+set port_buffer sg13g2_buf_2
+set slew_margin 20
+set cap_margin 20
+set max_wire_length 400
+set setup_margin 0.2
 set eco_patterns {*.u_channel.product* *.u_channel.term* u_psum.add_* u_regfile.status*}
 set band_rows 16
 set band_groups {
     0.0 0 {u_psum.input_*}
-    0.25 0 {u_psum.relay_*}
+    0.375 0 {u_psum.relay_*}
     0.5 0 {u_psum.add_* u_psum.count* u_psum.newest* u_psum.oldest* own0* own1*}
     1.0 0 {psum_out*}
 }
@@ -98,6 +104,17 @@ set eco_leaf_reach 150
 set sram_clock_lead 0.7
 set sram_clock_buffer sg13g2_buf_8
 set hold_margin 0.05
+set balance_buffer sg13g2_buf_2
+set balance_window 0.25
+set balance_slack 0.05
+set balance_rounds 4
+set balance_chain 4
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# repair after global route only below these slacks
+set route_setup_margin 0.05
+set route_hold_margin 0.02
+# diodes at global route leave 30% of the ratio for detailed routing to lengthen the nets
+set antenna_margin 30
+set antenna_rounds 3
