@@ -60,7 +60,7 @@ $(eval $(call stage,global_place,$(BUILD)/grid/$(DESIGN).odb,flow/wire_rc.tcl $(
 $(eval $(call stage,chains,$(BUILD)/global_place/$(DESIGN).odb,,scan replacement))
 $(eval $(call stage,place,$(BUILD)/chains/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement))
 $(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement|clock tree))
-$(eval $(call stage,global_route,$(BUILD)/cts/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|routing))
+$(eval $(call stage,global_route,$(BUILD)/cts/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement|clock tree|routing))
 $(eval $(call stage,detail_route,$(BUILD)/global_route/$(DESIGN).odb,,routing layers|routing))
 
 # the database, DEF and netlist that sign-off reads, and the GDS streamed from them
@@ -192,7 +192,7 @@ views: $(BUILD)/final/$(DESIGN).odb
 # a clean build to GDS, the sign-off run, and the project's own checks on the routed slice
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) --record || status=$$?; \
 	$(MAKE) AUDIT_STAGE=final CLOCK_STAGE=final check-floorplan clock-report latency latency-bad \
 		scan-sim scan-sim-bad reset-sim reset-sim-bad clock-report-bad check-floorplan-bad || status=1; \
 	exit $$status

@@ -6,6 +6,10 @@ source [file join $flow_dir wire_rc.tcl]
 pad_eco_sites
 set_dont_use $dont_use
 
+set started [clock milliseconds]
+proc progress {what} {
+    puts [format "cts: %s at %.1f s" $what [expr {([clock milliseconds] - $::started) / 1000.0}]]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -32,9 +36,11 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
+    -balance_levels \
     -apply_ndr none
 set_propagated_clock [all_clocks]
 set clock_net [[$block findBTerm core_clk] getNet]
+progress "register tree built"
 
 proc clock_sinks {net} {
     set sinks {}
@@ -84,10 +90,25 @@ proc at_eco_site {iterm} {
 
 # Leaves at the eco sites keep six sinks at most. Each sink beyond six moves to the nearest
 # leaf within reach that still has room, so that a new flop can later join either one.
+# A leaf drives clock pins and the tree's dummy loads alone. A trunk net with a few buffers
+# on it is no leaf, since a register hung there would be clocked a nanosecond early.
+proc is_leaf {net} {
+    foreach iterm [clock_sinks $net] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            continue
+        }
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [llength [clock_sinks [$other getNet]]] > 0} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
 set leaves {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
-    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] && [is_leaf $net]} {
         set eco 0
         foreach iterm [clock_sinks $net] {
             incr eco [at_eco_site $iterm]
@@ -95,13 +116,29 @@ foreach net [$block getNets] {
         dict set leaves $net [list [centre_of $driver] [llength [clock_sinks $net]] [expr {$eco > 0}]]
     }
 }
+# An eco leaf over the limit first loses its dummy load, which only trims the leaf's delay
+# by a few picoseconds.
 set moved 0
+set unloaded 0
 dict for {net entry} $leaves {
     lassign $entry position count eco
     if {!$eco || $count <= $eco_leaf_limit} {
         continue
     }
-    set far_first [lsort -integer -decreasing -index 0 [lmap iterm [clock_sinks $net] {
+    set registers [lmap iterm [clock_sinks $net] {expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}}]
+    foreach iterm [clock_sinks $net] {
+        if {[[$iterm getMTerm] getName] ne "CLK" && $count > $eco_leaf_limit} {
+            odb::dbInst_destroy [$iterm getInst]
+            incr count -1
+            incr unloaded
+        }
+    }
+    set entry [lreplace $entry 1 1 $count]
+    dict set leaves $net $entry
+    if {$count <= $eco_leaf_limit} {
+        continue
+    }
+    set far_first [lsort -integer -decreasing -index 0 [lmap iterm $registers {
         lassign [centre_of $iterm] x y
         list [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}] $iterm
     }]]
@@ -129,11 +166,34 @@ dict for {net entry} $leaves {
     dict set leaves $net [lreplace $entry 1 1 $eco_leaf_limit]
 }
 global_connect
-puts "cts: $moved sinks moved off full leaves at the eco sites"
+puts "cts: $unloaded dummy loads taken off and $moved sinks moved off full leaves at the eco sites"
 estimate_parasitics -placement
 report_worst_slack -max
 
-# registers of each channel that meet the SRAM at its pins
+progress "eco leaves done"
+
+# registers of each channel that meet the SRAM at its pins, directly or through the buffers
+# that repair put on the net
+proc registers_on {net sram depth} {
+    global scan_flops
+    set found {}
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [[$inst getMaster] getName]
+        if {$inst eq $sram} {
+            continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" && $master in [dict values $scan_flops]} {
+            lappend found $inst
+        } elseif {$depth > 0 && [string match sg13g2_buf_* $master]} {
+            set far [expr {[$other isInputSignal] ? [[$inst findITerm X] getNet] : [[$inst findITerm A] getNet]}]
+            if {$far ne "NULL"} {
+                lappend found {*}[registers_on $far $inst [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
 set register_arrivals {}
 foreach iterm $sram_clock_pins {
     set sram [$iterm getInst]
@@ -143,11 +203,8 @@ foreach iterm $sram_clock_pins {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        foreach other [$net getITerms] {
-            set inst [$other getInst]
-            if {$inst ne $sram && [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getName] in [dict values $scan_flops]} {
-                lappend times [arrival [$inst findITerm CLK]]
-            }
+        foreach inst [lsort -unique [registers_on $net $sram 3]] {
+            lappend times [arrival [$inst findITerm CLK]]
         }
     }
     if {[llength $times] == 0} {
@@ -185,6 +242,7 @@ foreach net [$block getNets] {
     }
     lappend taps [list $net [centre_of $driver] [arrival $driver]]
 }
+progress "[llength $taps] taps measured"
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set buffers {}
 foreach iterm $sram_clock_pins {
@@ -242,11 +300,126 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set offsets $corrected
     set best $kept
+    progress "round $round"
 }
 foreach buffer $buffers entry $best {
     hang $buffer [lindex $entry 1]
     puts [format "cts: %s on %s, %.3f ns from the target lead" [$buffer getName] [[lindex $entry 1 0] getName] [lindex $entry 0]]
 }
+
+# The builder balances the gated branches and some leaves coarsely, so registers behind
+# them come up to 0.4 ns apart. Each clock gate, and each ungated leaf buffer, whose
+# earliest register is more than the window ahead of the latest gets buffers in front of
+# its clock input. The buffers are counted at 0.12 ns each and measured again each round.
+proc balance_point {clock} {
+    set leaf [[driver_of [$clock getNet]] getInst]
+    set inst $leaf
+    while {1} {
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            return [list $inst CLK]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set driver [driver_of [$input getNet]]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+    }
+    return [list $leaf A]
+}
+
+proc on_core_clock {net} {
+    global clock_net
+    for {set level 0} {$level < 64} {incr level} {
+        if {$net eq $clock_net} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+set flop_masters [dict values $scan_flops]
+set core_registers {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {[[$inst getMaster] getName] in $flop_masters && [on_core_clock [$clock getNet]]} {
+        lappend core_registers $clock
+    }
+}
+set points {}
+foreach clock $core_registers {
+    dict lappend points [balance_point $clock] $clock
+}
+puts "cts: [llength $core_registers] core registers behind [dict size $points] balance points"
+
+# latest arrival over the corners, in ns
+proc clock_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set times [get_property $pin arrival_max_rise]
+    if {[llength $times] == 0} {
+        error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    return [tcl::mathfunc::max {*}$times]
+}
+
+set balance_master [[ord::get_db] findMaster $balance_buffer]
+set added 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set earliest {}
+    set latest -1e9
+    dict for {point clocks} $points {
+        set times [lmap clock $clocks {clock_arrival $clock}]
+        dict set earliest $point [tcl::mathfunc::min {*}$times]
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+    }
+    set floor [expr {$latest - $balance_window}]
+    set round_added 0
+    dict for {point first} $earliest {
+        if {$first >= $floor} {
+            continue
+        }
+        lassign $point inst pin_name
+        set count [expr {min($balance_chain, max(1, int(ceil(($floor + $balance_slack - $first) / 0.12))))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set input [$inst findITerm $pin_name]
+            set feed [$input getNet]
+            set name "[$inst getName]_balance_$added"
+            set buffer [odb::dbInst_create $block $balance_master $name]
+            set net [odb::dbNet_create $block ${name}_clock]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $net
+            $input disconnect
+            $input connect $net
+            $buffer setLocation {*}[lrange [centre_of $input] 0 1]
+            $buffer setPlacementStatus PLACED
+            incr added
+            incr round_added
+        }
+    }
+    puts [format "cts: balance round %d, latest register %.3f ns, %d buffers added" $round $latest $round_added]
+    if {$round_added == 0} {
+        break
+    }
+}
+global_connect
+progress "balanced"
 
 # propagated clocks from here on, and the budgets counted from the built tree
 set ::clock_tree_built 1
@@ -257,9 +430,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair at both corners, the SRAMs by their own slow and fast views
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+progress "repair"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+progress "repaired"
 global_connect
 detailed_placement
 optimize_mirroring

@@ -14,8 +14,25 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 100 -critical_nets_percentage 20 \
     -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
 
+# Repair on global-route parasitics where the routes took detours that placement did not
+# see. The incremental router follows each change, and the placer legalizes it.
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "global route: setup %.3f ns, hold %.3f ns before repair" $setup_slack $hold_slack]
+if {$setup_slack < $route_setup_margin || $hold_slack < $route_hold_margin} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $build_dir/global_route/congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+
 # diodes where the antenna rules need them, and the routes mended around them
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 global_connect
 check_antennas
 
