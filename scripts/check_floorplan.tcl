@@ -64,6 +64,23 @@ proc source_net {net {through {}}} {
     return $net
 }
 
+# the net that an output port's buffers are fed from
+proc output_source {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
 proc port_side {name} {
     global block die
     set bterm [$block findBTerm $name]
@@ -332,7 +349,7 @@ item chains {
                 error "[$inst getName] has no scan input"
             }
             if {[info exists following($net)]} {
-                error "[$net getName] feeds the scan inputs of [$inst getName] and $following($net)"
+                error "[$net getName] feeds the scan inputs of [$inst getName] and [$following($net) getName]"
             }
             set following($net) $inst
             incr total
@@ -342,7 +359,7 @@ item chains {
     set visited 0
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set end [source_net [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+        set end [output_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
         set clocks {}
         set length 0
         while {[info exists following($net)]} {
