@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] open.tcl]
 open_stage place
 read_flow_constraints
 source [file join $flow_dir wire_rc.tcl]
+source [file join $flow_dir wire_rc_fast.tcl]
 pad_eco_sites
 set_dont_use $dont_use
 

@@ -4,6 +4,7 @@ open_stage cts
 set ::clock_tree_built 1
 read_flow_constraints
 source [file join $flow_dir wire_rc.tcl]
+source [file join $flow_dir wire_rc_fast.tcl]
 
 # Routing resources are cut hardest on the crowded lower layers, which keeps the detailed
 # router's work on Metal2 short.

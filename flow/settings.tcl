@@ -103,7 +103,7 @@ set eco_leaf_limit 6
 set eco_leaf_reach 150
 set sram_clock_lead 0.7
 set sram_clock_buffer sg13g2_buf_8
-set hold_margin 0.05
+set hold_margin 0.1
 set balance_buffer sg13g2_buf_2
 set balance_window 0.25
 set balance_slack 0.05

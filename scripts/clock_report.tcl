@@ -7,6 +7,7 @@ if {[info exists ::env(CASE)]} {
 set ::clock_tree_built 1
 read_constraints func
 source [file join $flow_dir wire_rc.tcl]
+source [file join $flow_dir wire_rc_fast.tcl]
 if {[info exists ::env(SPEF_DIR)]} {
     foreach corner $corners {
         read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
