@@ -17,22 +17,21 @@ that the standard cells after scan replacement and the SRAMs, one a channel, fil
 it, and is inset from the die edge by 16 sites (7.68 um) east and west and by
 two rows (7.56 um) north and south, which leaves room for pin access.
 
-At six channels (0.680 mm2 of cells after scan replacement) and the SRAMs
+At six channels (0.687 mm2 of cells after scan replacement) and the SRAMs
 (6 x 416.64 x 191.34 um, 0.478 mm2):
 
-* core area = (0.680 + 0.478) / 0.46 = 2.52 mm2,
-* a die height H with 5H x H and the insets around 2.52 mm2 of core, rounded
-  to whole rows of 3.78 um: 186 rows,
-* core 3,575.52 x 703.08 um, utilization 46.1%,
-* die 3,591.00 x 718.20 um.
+* core area = (0.687 + 0.478) / 0.46 = 2.53 mm2,
+* a die height H with 5H x H and the insets around 2.53 mm2 of core, rounded
+  to whole rows of 3.78 um: 187 rows,
+* core 3,594.24 x 706.86 um, utilization 45.9%,
+* die 3,609.90 x 721.98 um.
 
-The figures follow the cell area until RTL freeze, when the outline is fixed.
-The floorplan script derives them again on every run and prints them.
+These are the figures of the frozen netlist. The floorplan script derives them
+again on every run and prints them, and the floorplan check holds them.
 
 The SRAMs stand in one row on the south edge of the core, orientation MX, with
 channel 0 at the west end. Each is centred in its channel's column where the
-gaps allow. At the current size all gaps are 179.3 um, and the row leaves
-89.6 um at each end.
+gaps allow. All gaps are 182.4 um, and the row leaves 91.2 um at each end.
 
 Pins
 ----
@@ -54,16 +53,16 @@ die's lower left corner.
      - ``adc_data[12c]`` to ``adc_data[12c+11]`` for channel c
      - Metal2
      - 1.92 um apart, centred above the SRAM of channel c (channel 0 from
-       x = 295.20 to 316.32, each channel 595.68 um east of the one before)
+       x = 296.64 to 317.76, each channel 599.04 um east of the one before)
    * - north
      - ``adc_valid``, ``adc_start``, ``core_clk``, ``core_rst_n``
      - Metal2
-     - 3.84 um apart, x = 1,789.92 to 1,801.44
+     - 3.84 um apart, x = 1,799.04 to 1,810.56
    * - west
      - ``psum_in[0]`` to ``psum_in[23]``, ``psum_in_valid``, ``psum_in[24]``
        to ``psum_in[47]``
      - Metal3
-     - 1.68 um apart, y = 415.38 to 496.02, ``psum_in_valid`` at 455.70
+     - 1.68 um apart, y = 417.48 to 498.12, ``psum_in_valid`` at 457.80
    * - east
      - ``psum_out[0]`` to ``psum_out[23]``, ``psum_out_valid``,
        ``psum_out[24]`` to ``psum_out[47]``
@@ -76,7 +75,7 @@ die's lower left corner.
        ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[15]``, ``scan_out[0]`` to
        ``scan_out[7]``
      - Metal2 and Metal4, alternating from Metal2
-     - 0.96 um apart, x = 1,765.92 to 1,825.44, inside the centre gap between
+     - 0.96 um apart, x = 1,775.04 to 1,834.56, inside the centre gap between
        the SRAMs of channels 2 and 3
 
 The south pins alternate between the two layers, so that pins on one layer are

@@ -481,8 +481,10 @@ Clocking
 
 ``core_clk`` enters at the north centre and is built as one balanced tree over
 the logic region, with a skew goal of 300 ps among registers at the slow
-corner. The SRAM clock pins are clocked about 0.7 ns ahead of the registers
-around them. Their inputs need 0.85 to 0.91 ns of hold at the slow corner, so
+corner. The tree builder balances the branches behind the clock gates only
+coarsely, so buffers are put in front of each clock gate or leaf whose
+earliest register is more than 0.25 ns ahead of the latest. The SRAM clock
+pins are clocked about 0.7 ns ahead of the registers around them. Their inputs need 0.85 to 0.91 ns of hold at the slow corner, so
 the early clock meets hold without delay cells. Their read data arrive 6.4 to
 6.7 ns after the SRAM clock, which leaves 8.333 + 0.7 - 6.7 - 0.25 = 2.08 ns
 for wire, setup and variation before the capture register.
