@@ -1,0 +1,15 @@
+name,figure,value
+rbf_slice,bench_clocks_per_sample,4
+rbf_slice,cell_area_um2,834809
+rbf_slice,core_area_um2,2.54062e+06
+rbf_slice,die_area_um2,2.60628e+06
+rbf_slice,excepted_endpoints,5589
+rbf_slice,exceptions,14
+rbf_slice,hold_slack_ns,0.02032
+rbf_slice,max_delays_ns,48.333
+rbf_slice,period_ns,8.333
+rbf_slice,power_mw,72.3352
+rbf_slice,setup_slack_ns,1.2376
+rbf_slice,synth_cells,31178
+rbf_slice,timed_endpoints,32981
+rbf_slice,wire_length_um,2.43182e+06

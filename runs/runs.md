@@ -13,3 +13,7 @@
 | 06-first-route, global route | a4b63ee, RTL 62861ac | global route | +0.11 | 0 | +0.03 (fast) | 0 | not run | not measured | not measured |
 | 06-first-route, sign-off | a4b63ee, RTL 62861ac | GDS, signoff run | -0.572 | -1.877 | -0.103 (shift, slow) | 0 | 0 router violations, 0 deck markers so far (1 extra tile not ended) | 790,725 | 40,528 |
 | 07-extracted-wires | 0044cf7 and the changes in its record | clock tree, stopped | -0.09 (placement) | -0.09 | not run | not run | not run | not measured | not measured |
+| 08-extracted-estimate, placement | 720ed6f, RTL 62861ac | detailed placement | +0.46 | 0 | not run | not run | not run | not measured | not measured |
+| 08-extracted-estimate, sign-off | 720ed6f, RTL 62861ac | GDS, signoff run (decks stopped) | met (figure not kept) | 0 | -0.085 (fast, SRAM inputs) | 0 | not judged | 830,817 | 42,673 |
+| 09-fast-corner-wires, global route | 44b8860, RTL 62861ac | global route | +0.13 | 0 | +0.09 (fast) | 0 | not run | not measured | not measured |
+| 09-fast-corner-wires, sign-off | 44b8860, RTL 62861ac | GDS, signoff run, SIGNOFF PASS | +1.238 | 0 | +0.020 (fast) | 0 | 0 markers | 834,809 | 42,920 |
