@@ -10,54 +10,58 @@ gain, sums the channels in one adder tree per line and adds the result to the
 has 6 channels (CHANNELS = 6), the count within the accepted range of 6 to 10
 that comes nearest the planned size of about 31,000 cells.
 
-![placed slice](doc/layout.png)
+![routed slice](doc/layout.png)
 
-The picture shows the routed slice of run 06-first-route (die 3,591 x 718
-um): the SRAM row along the south edge with the Metal5 straps over it, the
-gaps between the SRAMs under placement blockages (orange), the partial-sum
-band across the middle and the register-port logic in the centre gap.
+The picture shows the routed slice of run 09-fast-corner-wires (die 3,609.90
+x 721.98 um): the SRAM row along the south edge with the Metal5 straps over
+it, the gaps between the SRAMs under placement blockages (orange), the
+partial-sum band across the middle and the register-port logic in the centre
+gap.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The design is not signed off: no run of `signoff` has yet given SIGNOFF PASS.
 
 | target (Requirements, Targets) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup, func, slow corner, extracted | 8.333 ns, slack at least 0 | -0.572 ns, 13 endpoints (partial-sum relay to add stage) | 06-first-route, sign-off |
-| hold, every mode and corner | slack at least 0 | met in func; -0.103 ns in shift on two scan inputs | 06-first-route, sign-off |
-| setup at placement, func, slow, ideal clocks | within 5% of the period (-0.42 ns) | +0.713 ns | 05-six-channels |
+| core clock, setup, every mode, slow corner, extracted | 8.333 ns, slack at least 0 | +1.238 ns worst (func, slow); +3.526 ns in shift | 09-fast-corner-wires, sign-off |
+| hold, every mode and corner | slack at least 0 | +0.020 ns worst (fast corner, both modes) | 09-fast-corner-wires, sign-off |
+| setup at placement, func, slow, ideal clocks | within 5% of the period (-0.42 ns) | +0.46 ns | 08-extracted-estimate |
 | throughput | at most 4.0 clocks per sample | 4.0 | bench `test=workload` |
-| partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 06-first-route, own latency check |
-| size | about 31,000 cells | 31,210 at synthesis, 38,270 placed, 40,528 routed (6 channels) | 05-six-channels, 06-first-route |
-| outline | 5:1, long side east-west, 46% at the start | die 3,591.0 x 718.2 um, 46.1% at the start | 05-six-channels |
-| signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | 06-first-route, floorplan check and sign-off routing |
-| static IR drop | 3% per rail | 0.06% VDD, 0.04% VSS (fed over every TopMetal1 pin) | 06-first-route, sign-off |
-| clock skew among registers, slow corner | 300 ps | 220 ps (placement parasitics) | 06-first-route, clock report |
-| routing, LVS | no marker, no open or short | routed with 0 violations, LVS passed | 06-first-route, sign-off |
-| antennas | no violation | 5 nets over the ratio of 200 | 06-first-route, sign-off |
-| slew and capacitance | Liberty's limits | up to 541.9 fF against 300 on the partial-sum wires | 06-first-route, sign-off |
-| DRC (kit deck) | no marker | no marker in the decks that ended; one of six tiles of the extra rules had not ended when the run was stopped | 06-first-route, sign-off |
+| partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 09-fast-corner-wires, own latency check |
+| size | about 31,000 cells | 31,184 at synthesis, 42,920 routed without fill (6 channels) | 09-fast-corner-wires |
+| outline | 5:1, long side east-west, 46% at the start | die 3,609.90 x 721.98 um, 45.9% at the start | 09-fast-corner-wires |
+| signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | 09-fast-corner-wires, floorplan check and sign-off routing |
+| static IR drop | 3% per rail | 0.04% VDD, 0.05% VSS (fed over every TopMetal1 pin) | 09-fast-corner-wires, sign-off |
+| clock skew among registers, slow corner | 300 ps | 253 ps (placement parasitics) | 09-fast-corner-wires, clock report |
+| SRAM clock lead, slow corner | about 0.7 ns | 0.661 to 0.708 ns | 09-fast-corner-wires, clock report |
+| routing, LVS, antennas | no marker, no open or short, no violation | routed with 0 violations, LVS passed, no antenna violation | 09-fast-corner-wires, sign-off |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at every switching port | met | 09-fast-corner-wires, sign-off |
+| DRC (kit deck) | no marker | no marker in the main, back-end, well and extra-rule decks (density rules not run) | 09-fast-corner-wires, sign-off |
 | bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.6% branches; 30 of 30, 18 of 20 | bench runs of the function checks |
 
 ## Status
 
-The slice is built at full size with 6 channels and routed once (run
-06-first-route, flow commit a4b63ee, RTL commit 62861ac). In that run sign-off passed lock,
-design, bench, coverage, mutants, gate simulation, size, structure,
-equivalence, RTL match, placement, macros, grid, routing, LVS, power, static
-drop, corners, parasitics, clocks, constraints, exceptions and SDC, and the
-crossings entries were added after it and pass. The open items stand in
-`signoff/pending` with their figures. Their main cause is that the flow's
-wire estimate gave the 1.8 mm partial-sum wires a third of their extracted
-capacitance, so placement repair left them undersized (runs 06 and 07). The
-first revision is sized at 222 added cells (`runs/eco1-size.rst`). Neither
-revision has been applied to a routed database yet, and the RTL is not frozen.
+The slice is built at full size with 6 channels and signed off: `signoff
+run signoff/rbf_slice.toml` gave SIGNOFF PASS on the routed database and GDS
+of run 09-fast-corner-wires (flow commit 44b8860, RTL commit 62861ac), in
+both modes (`func`, `shift`) at the slow, typical and fast corners, with its
+figures in `runs/signoff.csv`. `signoff/pending` is empty. The decks' density
+rules are not part of that run, and the two revisions are not applied yet.
 
-The project's own scripts passed on the routed database of run 06: the
-partial-sum latency, the floorplan and scan target check, the scan shift
-simulation through all eight chains and the four-state simulation after
-reset. Each is also seen to fail on its case in `tests/cases/`.
+The RTL is frozen at commit 62861ac (CHANNELS = 6). The frozen netlist gives
+a die of 3,609.90 x 721.98 um and a core of 3,594.24 x 706.86 um, with a
+utilization of 45.9% at the start (standard cells after scan replacement and
+the six SRAMs over the core). From here on an RTL change needs a reason from a
+report, a review or a failing test, and the two revisions are applied as ECOs
+on the routed database. The first revision is sized at 222 added cells
+(`runs/eco1-size.rst`). Neither revision has been applied yet.
+
+The project's own scripts passed on the routed database of run 09: the
+partial-sum latency, the floorplan and scan target check, the clock report,
+the scan shift simulation through all eight chains (9,251 bits) and the
+four-state simulation after reset. Each is also seen to fail on its case in
+`tests/cases/`.
 
 ## Tools
 
