@@ -29,7 +29,7 @@ Figures come from the runs named in the last column (records in `runs/`).
 | setup at placement, func, slow, ideal clocks | within 5% of the period (-0.42 ns) | +0.46 ns | 08-extracted-estimate |
 | throughput | at most 4.0 clocks per sample | 4.0 | bench `test=workload` |
 | partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 09-fast-corner-wires, own latency check |
-| size | about 31,000 cells | 31,184 at synthesis, 42,920 routed without fill (6 channels) | 09-fast-corner-wires |
+| size | about 31,000 cells | 31,184 at synthesis (31,178 counted by sign-off), 42,920 routed without fill (6 channels) | 09-fast-corner-wires |
 | outline | 5:1, long side east-west, 46% at the start | die 3,609.90 x 721.98 um, 45.9% at the start | 09-fast-corner-wires |
 | signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | 09-fast-corner-wires, floorplan check and sign-off routing |
 | static IR drop | 3% per rail | 0.04% VDD, 0.05% VSS (fed over every TopMetal1 pin) | 09-fast-corner-wires, sign-off |
@@ -42,12 +42,15 @@ Figures come from the runs named in the last column (records in `runs/`).
 
 ## Status
 
-The slice is built at full size with 6 channels and signed off: `signoff
-run signoff/rbf_slice.toml` gave SIGNOFF PASS on the routed database and GDS
-of run 09-fast-corner-wires (flow commit 44b8860, RTL commit 62861ac), in
-both modes (`func`, `shift`) at the slow, typical and fast corners, with its
-figures in `runs/signoff.csv`. `signoff/pending` is empty. The decks' density
-rules are not part of that run, and the two revisions are not applied yet.
+The base slice is built at full size with 6 channels and signed off:
+`signoff run signoff/rbf_slice.toml` gave SIGNOFF PASS on the routed database
+and GDS of run 09-fast-corner-wires (flow commit 44b8860, RTL commit
+62861ac), in both modes (`func`, `shift`) at the slow, typical and fast
+corners, with its figures in `runs/signoff.csv`. `signoff/pending` is empty.
+That database was built by the make stages of the committed flow in a work
+tree, not yet by one `make signoff` from a fresh checkout. The decks' density
+rules are not part of the run. The hand-off as a whole is not signed off,
+since the two revisions are not applied yet.
 
 The RTL is frozen at commit 62861ac (CHANNELS = 6). The frozen netlist gives
 a die of 3,609.90 x 721.98 um and a core of 3,594.24 x 706.86 um, with a
