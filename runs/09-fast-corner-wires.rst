@@ -60,6 +60,12 @@ ns at the fast corner.
      - 830,817
      - 834,809
 
+``make signoff`` in a fresh checkout of the same commit rebuilt the same
+synthesis netlist and the same placement (identical components in the DEF),
+with the same 42,920 cells. The detailed router's wiring differed in places,
+since it does not repeat exactly at 8 threads. That build also gave SIGNOFF
+PASS, with setup +1.238 ns and hold +0.020 ns, and its own scripts passed.
+
 The latency check, the floorplan and scan check, the clock report, the scan
 shift simulation (9,251 bits on eight chains) and the four-state simulation
 after reset passed on the routed database, and each failed on its case.

@@ -47,8 +47,11 @@ The base slice is built at full size with 6 channels and signed off:
 and GDS of run 09-fast-corner-wires (flow commit 44b8860, RTL commit
 62861ac), in both modes (`func`, `shift`) at the slow, typical and fast
 corners, with its figures in `runs/signoff.csv`. `signoff/pending` is empty.
-That database was built by the make stages of the committed flow in a work
-tree, not yet by one `make signoff` from a fresh checkout. The decks' density
+`make signoff` in a fresh checkout then rebuilt the same placement, routed it
+again (the detailed router at 8 threads does not repeat its wiring exactly),
+and gave SIGNOFF PASS once more, with setup +1.238 ns and hold +0.020 ns, and
+with every one of the project's own scripts passing. The lock check had
+nothing to compare in that checkout. The decks' density
 rules are not part of the run. The hand-off as a whole is not signed off,
 since the two revisions are not applied yet.
 
