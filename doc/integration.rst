@@ -2,9 +2,13 @@ Integration notes
 =================
 
 ``rbf_slice`` is delivered as a hard block with its own supply straps on
-TopMetal1. The chip top places it eight times in two rows of four and joins
-the partial-sum pins of neighbouring slices edge to edge, so the west and east
-pins of one slice are at the same heights. This page gives what the top writes
+TopMetal1. At 6 channels a slice serves 6 elements, so the 64 elements of the
+probe need a chain of 11 slices, and the last slice of the chain uses 4
+channels and holds the weights of the other two at zero. The chip top places
+the 11 slices in two rows, 6 and 5 (each row 21.7 mm or 18.0 mm of die width),
+and joins the partial-sum pins of neighbouring slices edge to edge, so the west
+and east pins of one slice are at the same heights. The specification gives
+the chain rules at this length (section Trees and the partial-sum chain). This page gives what the top writes
 against: the outline, the pin order, the supply pins and the layers. Port
 timing is given in the specification (section Clocking) and in the
 constraints, ``constraints/func.sdc`` and ``constraints/shift.sdc``.
@@ -92,6 +96,14 @@ the floorplan script places from the core width. The chip top connects to them
 from TopMetal2 with its own vias. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are
 tied to ``VDD`` and ``VSS!`` to ``VSS`` inside the block, through Metal5 straps
 across the SRAM row.
+
+The static IR drop limit of 3% of the supply covers the whole path from the
+bumps to the cells, so the block's drop and that of the chip top's grid add.
+The block takes 0.5% (6 mV at 1.2 V) from its TopMetal1 straps down to any
+cell and leaves 2.5% (30 mV) to the chip top, from the bumps to those straps.
+The block's own drop is 0.04% on ``VDD`` and 0.05% on ``VSS`` (sign-off of run
+09, fed from every TopMetal1 strap, at the workload's 72.3 mW), well inside
+its share.
 
 Layers
 ------
