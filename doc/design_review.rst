@@ -205,3 +205,17 @@ specification settles it.
      - ``+test=handshake_reset +seed=1``: port reset during a write while the
        pins change and the request is dropped, and no core register takes a
        value that was not written
+   * - S5
+     - At 6 channels a chain of eight slices covers 48 of the 64 elements.
+       Eleven are needed, and the tail at position 10 runs at a LINE_DELAY,
+       line spacing and partial-sum scale that were never worked through.
+     - serious
+     - The specification counts 11 slices, the last with two channels at zero
+       weight. The tail runs at D_0 + 9 and sets the spacing at D_0 + L + 15
+       periods of the head, d_p from -3 to 3 holds at every position, and 64
+       elements at full scale sum to at most 5,222,400 in magnitude, inside
+       24 bits.
+     - ``+test=chain``: lines at D_0 + 9 with upstream sums near the full
+       scale of 60 elements, d_p from -3 to 3 at the tail's minimum spacing
+       and one period under it, and the full-scale figures of
+       ``python3 model/rbf_model.py``

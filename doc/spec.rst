@@ -11,9 +11,11 @@ and forms two receive lines at once. Every channel delays its samples through
 its own SRAM ring, interpolates them to a fine delay with a four-tap polyphase
 FIR per line and weights them with an apodization gain. For each line an adder
 tree sums the channels, and the sum is added to the 24-bit partial sum that
-arrives from the slice to the west. Eight slices in a chain form the full
-aperture. The slice runs on ``core_clk`` at 120 MHz, and its registers are
-loaded through a handshake port on the asynchronous ``port_clk`` at 20 MHz.
+arrives from the slice to the west. With 6 channels, 11 slices in a chain form
+the full aperture of 64 elements, and the last of them uses 4 channels and
+leaves the other two at zero weight. The slice runs on ``core_clk`` at
+120 MHz, and its registers are loaded through a handshake port on the
+asynchronous ``port_clk`` at 20 MHz.
 
 Data flow of one channel::
 
@@ -222,10 +224,11 @@ Every row sums to 256. The values are stored as signed 10-bit constants.
 
 With x(i) the sample of the line at index i, taken from the window:
 
-* acc = c0·x(p-1) + c1·x(p) + c2·x(p+1) + c3·x(p+2), exact, at most
-  647,168 in magnitude, so it fits 21 bits signed.
+* acc = c0·x(p-1) + c1·x(p) + c2·x(p+1) + c3·x(p+2), exact, from -655,328
+  to 655,072 (phase 4 with every sample at full scale and the sign of its
+  tap), so it fits 21 bits signed.
 * y = floor(acc / 128), a 14-bit signed FIR output at twice the sample scale
-  (one fraction bit). Its magnitude is at most 5,056.
+  (one fraction bit), from -5,120 to 5,117.
 
 The FIR performs one multiply-accumulate per clock in the order x(p+2),
 x(p+1), x(p), x(p-1), starting in the clock after the line's window loads
@@ -288,6 +291,16 @@ D_p = D_0 + p - 1 for p >= 1. Let d_p be the clock at which slice p samples
 Own sum n of slice p is then pushed 4 - d_p clocks before the upstream sum n
 reaches its add register. The chain works for d_p from -3 to 3, when every
 own sum waits 1 to 7 clocks and at most two wait at once.
+
+The wait depends on d_p alone, so the same range holds at the tail of the
+chain of 11 slices (p = 10). The tail is programmed with D_10 = D_0 + 9, which
+puts the next line start no earlier than period D_0 + L + 15 of the head's
+line and limits D_0 to 8,182. The tail's channels must keep D_0 + 9 + n - p_n
+within the largest lag of 1,022 samples. Each channel adds a term of -81,600
+to 81,552 (a FIR output of -5,120 to 5,117 times 255, over 16), so 64 elements
+at full scale give partial sums of -5,222,400 to 5,219,328. These fit the
+24-bit range of -8,388,608 to 8,388,607, and the chain does not wrap for any
+ADC samples.
 
 Line control
 ============
@@ -386,18 +399,53 @@ the line.
 Revisions
 =========
 
-Two revisions follow the frozen base design, each as a change on its
-database.
+Two revisions follow the frozen base design. Each is a change on the routed
+database of the base, made independently of the other: revision 1 waits for
+approval, so revision 2 does not contain it. The two change different units
+(revision 1 the truncation stage of every channel, revision 2 the add stage
+and the register file), so either can be taken alone.
 
-* ECO 1 rounds each apodized product to the nearest value instead of
-  truncating it, t = floor((P + 8) / 16). It changes only the truncation
-  stage.
-* ECO 2 adds a sticky overflow flag per line on the outgoing partial sum.
-  OVERFLOW0 and OVERFLOW1 are set when the add stage of a slice that is not
-  the head adds an own sum to an upstream sum of the same sign and the 24-bit
-  result has the other sign. They use the two free STATUS bits, are cleared
-  by writing 1 and by core reset, and follow the same set-over-clear rule as
-  the other status bits.
+Revision 1 (ECO 1) rounds each apodized product P to the nearest value instead
+of truncating it:
+
+* t = floor((P + 8) / 16), which is P[21:4] + P[3] on 18 bits. Halves go
+  toward positive for either sign, and the term range stays -81,600 to 81,552.
+* The sum cannot carry out of 18 bits, because P stays below 1,304,836.
+
+=============  ================  ============
+P              base (truncate)   revision 1
+=============  ================  ============
+8              0                 1
+-8             -1                0
+7              0                 0
+9              0                 1
+-7             -1                0
+-9             -1                -1
+24             1                 2
+-24            -2                -1
+=============  ================  ============
+
+Revision 2 (ECO 2) adds a sticky overflow flag per line in the two free STATUS
+bits (register 0x05):
+
+=====  ==========  ============================================================
+bit    name        set when
+=====  ==========  ============================================================
+4      OVERFLOW0   line 0's add stage of a slice that is not the head adds an
+                   own sum and an upstream sum of one sign, and the 24-bit
+                   result has the other sign
+5      OVERFLOW1   the same for line 1
+=====  ==========  ============================================================
+
+A flag is set at the clock that loads the add register, one clock before
+``psum_out`` shows the sum. It is never set in the head, nor by a sum that
+reaches exactly 8,388,607 or -8,388,608, nor when the own-sum buffer is empty
+(the upstream sum passes unchanged and EMPTY is set). It stays set until a
+write of 1 to its bit or core reset, and an overflow in the clock of the
+clearing write sets it again, as for the other status bits. Port reset leaves
+it. At 64 elements the full-scale partial sum is -5,222,400 to 5,219,328, so a
+chain of valid weights never sets it (section Trees and the partial-sum chain).
+Bits 15:6 of STATUS read 0. The REVISION byte stays 0x01 in both revisions.
 
 Floorplan
 =========
@@ -408,31 +456,46 @@ Outline and utilization
 The outline is a 5:1 rectangle, long side east-west, fixed at RTL freeze. The
 core area is sized so that the standard cells after scan replacement and the
 SRAMs fill 46% of it, which leaves room for the wiring of the trees and the
-partial-sum bus over a shallow block. With the plan's estimate of 0.68 mm2 of
-cells and 8 x 0.0797 mm2 of SRAM:
+partial-sum bus over a shallow block. The frozen netlist has 0.687 mm2 of
+cells after scan replacement (686,825 um2) and 6 SRAMs of 416.64 x 191.34 um
+(0.478 mm2), so
 
-* core area = (0.68 + 0.638) / 0.46 = 2.865 mm2,
-* width = sqrt(5 x 2.865 mm2) = 3,785 um, height = 757 um.
+* core area = (0.687 + 0.478) / 0.46 = 2.533 mm2,
+* the die is 5H x H with the core inset by 16 sites (7.68 um) east and west
+  and by two rows (7.56 um) north and south, and the core height is rounded to
+  whole rows of 3.78 um: 187 rows,
+* core 3,594.24 x 706.86 um (2.541 mm2, utilization 45.9%), die 3,609.90 x
+  721.98 um (2.606 mm2).
 
-The first synthesis and placement replace the cell estimate, and the outline
-follows from the same formula.
+The floorplan script derives these figures again from the scan netlist on
+every run and prints them.
 
 SRAM row
 --------
 
 The SRAMs (416.64 um wide and 191.34 um deep) form one row along the south
 edge of the core, orientation MX so that their pins face north, with channel 0
-at the west end. The gap nearest the slice centre is at least 80 um wide and
-holds the register port front end under the south pins. The other gaps are at
-least 15 um and lie under a placement blockage. The row of eight is then
-8 x 416.64 + 80 + 6 x 15 = 3,503 um, which leaves 282 um of the 3,785 um core.
-A row that does not fit needs the SRAMs turned 90 degrees (191 um wide and
-417 um deep), with the pins facing their channel's logic.
+at the west end. Each channel owns a column of 3,594.24 / 6 = 599.04 um, and
+each SRAM is centred in its column, so every gap between two SRAMs is
+599.04 - 416.64 = 182.40 um and the row leaves 91.20 um at each end
+(6 x 416.64 + 5 x 182.40 + 2 x 91.20 = 3,594.24 um). The gap nearest the slice
+centre, between channels 2 and 3, must be at least 80 um wide and holds the
+register port front end under the south pins. The script stops if a gap would
+fall under 15 um, in which case the SRAMs must be turned 90 degrees (191 um
+wide and 417 um deep), with the pins facing their channel's logic.
+
+The other four gaps and the two ends keep no rows and lie under a placement
+blockage up to the SRAMs' top edge. This follows the plan's gaps of about 15 um,
+whose rails would have reached no TopMetal1 strap.
+At 182.40 um each gap is crossed by two TopMetal1 straps of each supply and
+could hold rows, so the 1,094.4 x 193.3 um of blocked area (0.21 mm2, 8% of
+the core) is area that a later revision can recover. The base keeps it
+unchanged.
 
 Columns and band
 ----------------
 
-Each channel owns a column of the core width divided by CHANNELS (473 um at 8)
+Each channel owns a column of the core width divided by CHANNELS (599.04 um)
 above its SRAM. The SRAM request and capture registers sit within 30 um of
 the SRAM pins, the windows, FIRs and apodization above them, and the focus
 unit and the channel registers near the north edge under the channel's ADC

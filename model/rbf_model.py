@@ -79,6 +79,27 @@ def check_coefficients():
         assert sum(row) == 256
 
 
+def term(product):
+    """Apodized product as it enters the adder tree."""
+    return product >> 4
+
+
+def term_limits():
+    """Smallest and largest term of one channel over every sample and phase, at weight 255."""
+    filtered = []
+    for row in COEFFICIENTS:
+        filtered.append(sum(c * (2047 if c > 0 else -2048) for c in row) >> 7)
+        filtered.append(sum(c * (-2048 if c > 0 else 2047) for c in row) >> 7)
+    return term(min(filtered) * 255), term(max(filtered) * 255)
+
+
+def check_chain(elements=64):
+    """The partial sum of a full aperture at full scale stays within 24 bits."""
+    low, high = term_limits()
+    assert -(1 << 23) <= elements * low and elements * high < 1 << 23
+    return elements * low, elements * high
+
+
 def sample_value(seed, key, channel, shift):
     """ADC sample that the testbench and the model both derive."""
     x = (seed * 0x9E3779B1 + key * 0x85EBCA77 + channel * 0xC2B2AE3D) & MASK32
@@ -377,7 +398,7 @@ class Slice:
                 acc = c0 * taps[3] + c1 * taps[2] + c2 * taps[1] + c3 * taps[0]
                 y = acc >> 7
                 weight = fields["apod"] if n >= fields["aperture"] else 0
-                owns[side] += (y * weight) >> 4
+                owns[side] += term(y * weight)
             if 0 <= n < length:
                 focus["pos"] = (focus["pos"] + focus["rate"]) % (1 << 41)
                 focus["rate"] = min(max(focus["rate"] + fields["accel"], 0), ONE)
@@ -614,3 +635,5 @@ def expected_lines(outputs):
 if __name__ == "__main__":
     check_coefficients()
     print("coefficients match the Keys interpolator")
+    low, high = check_chain()
+    print("terms %d to %d, 64 elements %d to %d, within 24 bits" % (term_limits() + (low, high)))
