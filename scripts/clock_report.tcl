@@ -1,20 +1,40 @@
-set corners {slow fast}
-source [file join [file dirname [info script]] .. flow open.tcl]
-open_stage $::env(STAGE)
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set flow_dir [file join [file dirname [info script]] .. flow]
+
+# one corner a session, each with its own libraries and wires
+set corner $::env(CORNER)
+if {$corner ni {slow fast}} {
+    error "clock: no corner $corner"
+}
+define_corners $corner
+foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+}
+read_db $::env(BUILD_DIR)/$::env(STAGE)/$design.odb
 if {[info exists ::env(CASE)]} {
-    source $::env(CASE)
+    foreach case $::env(CASE) {
+        source $case
+    }
 }
 set ::clock_tree_built 1
-read_constraints func
-source [file join $flow_dir wire_rc.tcl]
-source [file join $flow_dir wire_rc_fast.tcl]
-if {[info exists ::env(SPEF_DIR)]} {
-    foreach corner $corners {
-        read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+read_sdc [file join $flow_dir .. constraints func.sdc]
+
+# extracted wires when sign-off has written them, else the placement estimate
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} {
+        error "clock: no parasitics file $::env(SPEF)"
     }
+    read_spef $::env(SPEF)
+    set parasitics "extracted, [file tail $::env(SPEF)]"
 } else {
+    source [file join $flow_dir wire_rc.tcl]
+    if {$corner eq "fast"} {
+        source [file join $flow_dir wire_rc_fast.tcl]
+    }
     estimate_parasitics -placement
+    set parasitics "placement estimate"
 }
+puts "clock: $corner corner, $parasitics"
 report_worst_slack -max
 
 # limits of the clock plan
@@ -22,6 +42,15 @@ set skew_limit 0.300
 set port_window 0.300
 set lead_low 0.5
 set lead_high 0.9
+
+# Leaves at the eco sites keep six sinks on the base, so that a revision can add flops.
+# A revision's report is run at the kit's fanout limit instead.
+if {[info exists ::env(ECO_LEAF_LIMIT)]} {
+    set eco_leaf_limit $::env(ECO_LEAF_LIMIT)
+}
+if {![string is integer -strict $eco_leaf_limit] || $eco_leaf_limit < 1 || $eco_leaf_limit > $clock_fanout_limit} {
+    error "clock: eco leaf limit $eco_leaf_limit is not a count from 1 to $clock_fanout_limit"
+}
 
 set block [ord::get_db_block]
 set failures 0
@@ -31,23 +60,23 @@ proc fail {message} {
     incr failures
 }
 
-# latest rising arrival at a pin for each corner, in ns
-proc arrivals {pin_name} {
+# latest rising arrival at a pin, in ns, or nothing when the clock does not reach it
+proc arrival {pin_name} {
     set pin [sta::find_pin $pin_name]
-    set found {}
+    set latest {}
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ core_clk } [$path tag] -> corner]} {
+        if {![regexp {^\S+ \S+ \S+ core_clk } [$path tag]]} {
             continue
         }
         set time [expr {[$path arrival] * 1e9}]
-        if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
-            dict set found $corner $time
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
         }
     }
     $paths finish
-    return $found
+    return $latest
 }
 
 proc mean {values} {
@@ -59,9 +88,9 @@ set flop_masters [dict values $scan_flops]
 set registers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $flop_masters} {
-        set times [arrivals [$inst getName]/CLK]
-        if {[dict size $times] > 0} {
-            dict set registers [$inst getName] $times
+        set time [arrival [$inst getName]/CLK]
+        if {$time ne ""} {
+            dict set registers [$inst getName] $time
         }
     }
 }
@@ -74,23 +103,26 @@ foreach name [dict keys $registers] {
         }
     }
 }
+
 if {[dict size $registers] == 0 || [llength $port_registers] == 0} {
     fail "no core registers or no port registers found"
-}
-
-foreach corner $corners {
-    set times [lmap {name entry} $registers {dict get $entry $corner}]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
+} else {
+    set times [dict values $registers]
     set average [mean $times]
+    set order [lsort -real -stride 2 -index 1 $registers]
+    lassign [lrange $order 0 1] earliest low
+    lassign [lrange $order end-1 end] latest high
     puts [format "clock: %s, %d registers, insertion %.3f ns mean, %.3f to %.3f ns, skew %.3f ns" \
         $corner [llength $times] $average $low $high [expr {$high - $low}]]
+    puts "clock: $corner, earliest $earliest, latest $latest"
     if {$corner eq "slow" && $high - $low > $skew_limit} {
         fail [format "skew %.3f ns at the slow corner, over %.3f ns" [expr {$high - $low}] $skew_limit]
     }
+
     set worst 0.0
+    set worst_name [lindex $port_registers 0]
     foreach name $port_registers {
-        set offset [expr {[dict get $registers $name $corner] - $average}]
+        set offset [expr {[dict get $registers $name] - $average}]
         if {abs($offset) > abs($worst)} {
             set worst $offset
             set worst_name $name
@@ -104,6 +136,7 @@ foreach corner $corners {
 }
 
 # the lead of each SRAM clock over the registers at its pins
+set leads {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -120,19 +153,25 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    set sram_times [arrivals [$inst getName]/A_CLK]
-    if {[llength $neighbours] == 0 || [dict size $sram_times] == 0} {
+    set neighbours [lsort -unique $neighbours]
+    set sram_time [arrival [$inst getName]/A_CLK]
+    if {[llength $neighbours] == 0 || $sram_time eq ""} {
         fail "[$inst getName] has no clock or no registers at its pins"
         continue
     }
-    foreach corner $corners {
-        set lead [expr {[mean [lmap name [lsort -unique $neighbours] {dict get $registers $name $corner}]] - [dict get $sram_times $corner]}]
-        puts [format "clock: %s, %s, clock %.3f ns, lead %.3f ns over %d registers" \
-            $corner [$inst getName] [dict get $sram_times $corner] $lead [llength [lsort -unique $neighbours]]]
-        if {$corner eq "slow" && ($lead < $lead_low || $lead > $lead_high)} {
-            fail [format "%s leads its registers by %.3f ns, outside %.1f to %.1f ns" [$inst getName] $lead $lead_low $lead_high]
-        }
+    set lead [expr {[mean [lmap name $neighbours {dict get $registers $name}]] - $sram_time}]
+    lappend leads $lead
+    puts [format "clock: %s, %s, clock %.3f ns, lead %.3f ns over %d registers" \
+        $corner [$inst getName] $sram_time $lead [llength $neighbours]]
+    if {$corner eq "slow" && ($lead < $lead_low || $lead > $lead_high)} {
+        fail [format "%s leads its registers by %.3f ns, outside %.1f to %.1f ns" [$inst getName] $lead $lead_low $lead_high]
     }
+}
+if {[llength $leads] == 0} {
+    fail "no SRAM found"
+} else {
+    puts [format "clock: %s, SRAM clock lead %.3f to %.3f ns over %d SRAMs" \
+        $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads]]
 }
 
 # fanout of every clock net, and of the leaves at the eco sites
@@ -149,15 +188,18 @@ foreach net [$block getNets] {
         if {[lsearch -exact [lmap pattern $eco_patterns {string match $pattern $name}] 1] >= 0} {
             set widest_eco [expr {max($widest_eco, [llength $sinks])}]
             if {[llength $sinks] > $eco_leaf_limit} {
-                fail "[$net getName] at an eco site drives [llength $sinks] sinks"
+                fail "[$net getName] at an eco site drives [llength $sinks] sinks, over $eco_leaf_limit"
             }
             break
         }
     }
 }
-puts "clock: widest clock net $widest sinks, widest eco leaf $widest_eco"
+puts "clock: widest clock net $widest sinks, widest eco leaf $widest_eco, eco leaf limit $eco_leaf_limit"
 if {$widest > $clock_fanout_limit} {
     fail "a clock net drives $widest sinks, over $clock_fanout_limit"
+}
+if {$widest_eco == 0} {
+    fail "no clock leaf at an eco site"
 }
 
 puts "clock: $failures failures"

@@ -13,8 +13,12 @@ file mkdir $out
 # only, counting the flops whose scan input it passes.
 set block [ord::get_db_block]
 set flop_masters [dict values $scan_flops]
+set chains [llength [lmap bterm [$block getBTerms] {expr {[string match {scan_out\[*\]} [$bterm getName]] ? 1 : [continue]}}]]
+if {$chains == 0} {
+    error "scan: no scan_out port"
+}
 set lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set length 0
     while {1} {
@@ -51,6 +55,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # lengths for the testbench, and the netlist without fill
 set handle [open $out/chain_lengths.svh w]
 puts $handle "// written by scripts/scan_chains.tcl from [file tail $::env(DATABASE)]"
-puts $handle "localparam logic \[[expr {16 * $scan_chains - 1}]:0\] CHAIN_LENGTHS = {[join [lmap length [lreverse $lengths] {format "16'd%d" $length}] {, }]};"
+puts $handle "localparam int CHAINS = $chains;"
+puts $handle "localparam logic \[[expr {16 * $chains - 1}]:0\] CHAIN_LENGTHS = {[join [lmap length [lreverse $lengths] {format "16'd%d" $length}] {, }]};"
 close $handle
 write_verilog -remove_cells $filler_cells $out/$design.v

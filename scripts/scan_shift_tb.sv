@@ -4,13 +4,11 @@ module scan_shift_tb;
     timeprecision 10ps;
 
     `include "chain_lengths.svh"
-    localparam int CHAINS = 8;
-    localparam int CHANNELS = 6;
     localparam int CYCLES = 2000;
 
     logic                   scan_clock = 1'b0;
-    logic [7:0]             scan_in = '0;
-    logic [7:0]             scan_out;
+    logic [CHAINS-1:0]      scan_in = '0;
+    logic [CHAINS-1:0]      scan_out;
     logic                   psum_out_valid;
     logic [47:0]            psum_out;
     logic                   reg_ack;
