@@ -132,8 +132,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $chain $domain_of([[lindex $members 0] getName]) [llength $members] $x0 $y0 $x1 $y1]
 }
 
-# the tie cells that held the scan outputs low go when nothing else uses them
-foreach net [lsort -unique $tie_nets] {
+# The tie cells that held the scan outputs low go when nothing else uses them. They go in
+# the order of their net names, since the order of the handles follows the session's memory
+# and the freed database entries are reused by the next stage's buffers.
+foreach name [lsort -unique [lmap net $tie_nets {$net getName}]] {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         set tie [[lindex [$net getITerms] 0] getInst]
         odb::dbInst_destroy $tie

@@ -104,8 +104,10 @@ foreach entry $ordered {
     set x [expr {$x + $sram_width + ($channel == $centre_index ? $centre_gap : $side_gap)}]
 }
 
-# rows end at the halo, and beside the srams only the centre gap keeps its rows, since
-# rails in the narrow gaps would reach no top strap
+# Rows end at the halo, and beside the srams only the centre gap keeps its rows. The rule
+# was made for gaps of about 15 um, whose rails would reach no top strap. The gaps as built
+# are 182 um wide and cross two straps of each supply, so their area is left for a later
+# revision to recover.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 set gap_top [expr {$margin_y + $sram_height + $sram_halo}]
 set centre_west [expr {round([lindex $sram_boxes $centre_index 1] * $dbu)}]
