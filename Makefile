@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture cts global_route detail_route final gds clock-report clock-report-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -71,14 +71,54 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	@rm -f $@
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -n 20 $(BUILD)/final/finish.log; exit 1; }
 
+# the GDS of a final folder, streamed from its DEF
+define stream
+	$$PYTHON_EXE -c 'import sys, runpy; sys.argv = ["stream"]; runpy.run_path("flow/stream.py", init_globals={"def_file": "$(1)/$(DESIGN).def", "gds_file": "$(1)/$(DESIGN).gds", "design": "$(DESIGN)"})' \
+		2>&1 | tee $(1)/stream.log | grep '^stream'
+endef
+
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py
-	$$PYTHON_EXE -c 'import sys, runpy; sys.argv = ["stream"]; runpy.run_path("flow/stream.py", init_globals={"def_file": "$(BUILD)/final/$(DESIGN).def", "gds_file": "$@", "design": "$(DESIGN)"})' \
-		2>&1 | tee $(BUILD)/final/stream.log | grep '^stream'
+	$(call stream,$(BUILD)/final)
 
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 synth: $(BUILD)/synth/$(DESIGN).v
+
+# Revisions. Each starts from the routed base of this build, not from an earlier one, and
+# has its patched tree, the synthesis of its RTL for the equivalence proof, and its ECO
+# stage. Their rules exist only in a build of the base folder.
+BASE := build/flow
+REVISIONS := eco1 eco2
+revision_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rbf_slice_$(1).json"))["files"]))')
+
+define revision
+build/$(1)/synth/inputs.sha: FORCE
+	$$(MAKE) --no-print-directory revision-tree REVISION=$(1)
+	$$(call hash_inputs,flow/synth.tcl $(call revision_files,$(1)),synthesis)
+
+build/$(1)/synth/$(DESIGN).v: build/$(1)/synth/inputs.sha
+	BUILD_DIR=build/$(1) RTL_FILES="$(call revision_files,$(1))" yosys -q -l build/$(1)/synth/synth.log -c flow/synth.tcl
+	@tail -n 4 build/$(1)/synth/cells.rpt
+
+build/$(1)/final/inputs.sha: $(BASE)/final/$(DESIGN).odb build/$(1)/synth/$(DESIGN).v FORCE
+	$$(call hash_inputs,$(FLOW_COMMON) flow/eco.tcl flow/$(1).tcl $(BASE)/final/$(DESIGN).odb,routing)
+
+build/$(1)/final/$(DESIGN).odb: build/$(1)/final/inputs.sha
+	@rm -f $$@
+	BUILD_DIR=build/$(1) START_DB=$(BASE)/final/$(DESIGN).odb $(OPENROAD) flow/$(1).tcl > build/$(1)/final/$(1).log 2>&1 \
+		|| { tail -n 20 build/$(1)/final/$(1).log; exit 1; }
+	@grep '^eco' build/$(1)/final/$(1).log
+
+build/$(1)/final/$(DESIGN).gds: build/$(1)/final/$(DESIGN).odb flow/stream.py
+	$$(call stream,build/$(1)/final)
+
+$(1): build/$(1)/final/$(DESIGN).gds
+endef
+
+ifeq ($(BUILD),$(BASE))
+$(foreach name,$(REVISIONS),$(eval $(call revision,$(name))))
+endif
 
 # the flow's own gates on the last database: constraints in both modes, macros, supplies
 AUDIT_STAGE ?= place
@@ -99,9 +139,12 @@ report:
 		grep '^report:' $(BUILD)/$(AUDIT_STAGE)/timing_$$mode.rpt; \
 	done
 
+# The start utilization is judged on the floorplan, which a revision keeps from the base.
+revision_build = $(filter $(addprefix build/,$(REVISIONS)),$(BUILD))
+FLOORPLAN_BUILD ?= $(if $(revision_build),$(BASE),$(BUILD))
 check-floorplan:
-	STAGE=floorplan ITEMS=utilization SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
-		2>&1 | tee $(BUILD)/floorplan/check_floorplan.log | grep -E '^(check|FAIL|PASS)'
+	BUILD_DIR=$(FLOORPLAN_BUILD) STAGE=floorplan ITEMS=utilization SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+		2>&1 | tee $(BUILD)/$(AUDIT_STAGE)/check_floorplan_start.log | grep -E '^(check|FAIL|PASS)'
 	STAGE=$(AUDIT_STAGE) SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 		2>&1 | tee $(BUILD)/$(AUDIT_STAGE)/check_floorplan.log | grep -E '^(check|FAIL|PASS)'
 
@@ -116,20 +159,35 @@ check-floorplan-bad:
 		grep '^FAIL' $$log | sed "s|^|$$case: |"; \
 	done
 
-# skew, insertion delay, port registers and SRAM clock lead at both corners
+# Skew, insertion delay, port registers and SRAM clock lead, one corner a session, on the
+# placement estimate or, with CLOCK_SPEF_DIR, on the SPEF that sign-off extracted. Leaves at
+# the eco sites are held to 6 sinks on the base and to the kit's 8 in a revision's folder.
 CLOCK_STAGE ?= cts
+CLOCK_SPEF_DIR ?=
+ECO_LEAF_LIMIT ?= $(if $(revision_build),8,6)
+clock_spef = $(if $(CLOCK_SPEF_DIR),$$(ls $(CLOCK_SPEF_DIR)/$(1)_*.spef))
 clock-report:
-	STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/clock_report.tcl 2>&1 \
-		| tee $(BUILD)/$(CLOCK_STAGE)/clock_report.log | grep -E '^(clock|FAIL)'
+	status=0; \
+	for corner in slow fast; do \
+		spef=$(call clock_spef,$${corner}); \
+		STAGE=$(CLOCK_STAGE) CORNER=$$corner SPEF=$$spef ECO_LEAF_LIMIT=$(ECO_LEAF_LIMIT) $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+			| tee $(BUILD)/$(CLOCK_STAGE)/clock_report_$$corner.log | grep -E '^(clock|FAIL)' || status=1; \
+	done; \
+	exit $$status
 
+# each case at the slow corner, with the failure it must give
 clock-report-bad:
-	for case in tests/cases/clock_*.tcl; do \
-		log=$(BUILD)/$(CLOCK_STAGE)/clock_$$(basename $$case .tcl).log; \
-		if STAGE=$(CLOCK_STAGE) CASE=$$case $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1; then \
+	for run in "clock_sram_on_leaf $(ECO_LEAF_LIMIT) leads" "clock_eco_leaf_7 6 eco.site" "clock_eco_leaf_9 8 eco.site"; do \
+		set -- $$run; \
+		case=tests/cases/$$1.tcl; \
+		log=$(BUILD)/$(CLOCK_STAGE)/$$1.log; \
+		spef=$(call clock_spef,slow); \
+		if STAGE=$(CLOCK_STAGE) CORNER=slow SPEF=$$spef ECO_LEAF_LIMIT=$$2 CASE=$$case $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1; then \
 			echo "$$case: the report passed a bad input"; exit 1; \
 		fi; \
 		grep -q '^clock: [1-9][0-9]* failures' $$log || { echo "$$case: the report did not finish"; tail -n 5 $$log; exit 1; }; \
-		grep '^FAIL' $$log | sed "s|^|$$case: |"; \
+		grep -q "^FAIL.*$$3" $$log || { echo "$$case: the report failed for another reason"; grep '^FAIL' $$log; exit 1; }; \
+		grep "^FAIL.*$$3" $$log | sed "s|^|$$case, eco leaf limit $$2: |"; \
 	done
 
 # Every chain shifts a random pattern to scan_out in a four-state simulation of the
@@ -174,27 +232,86 @@ latency:
 	SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(SIM_STAGE)/$(DESIGN).odb $(OPENROAD) scripts/psum_latency.tcl \
 		2>&1 | tee $(BUILD)/$(SIM_STAGE)/latency.log | grep -E '^(latency|FAIL)'
 
+# An extra stage must fail, alone and beside a flag that holds itself. The flag alone lies
+# off the path to psum_out and must pass.
 latency-bad:
-	if SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(SIM_STAGE)/$(DESIGN).odb CASE=tests/cases/latency_extra_stage.tcl \
-		$(OPENROAD) scripts/psum_latency.tcl > $(BUILD)/$(SIM_STAGE)/latency_bad.log 2>&1; then \
-		echo "latency passed an extra stage"; exit 1; \
-	fi
-	grep '^FAIL' $(BUILD)/$(SIM_STAGE)/latency_bad.log | head -3
-
-# hand-off views: LEF, netlist, SDC, and SPEF and Liberty for each corner, one session each
-views: $(BUILD)/final/$(DESIGN).odb
-	for corner in slow fast; do \
-		CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/final/views_$$corner.log 2>&1 \
-			|| { tail -n 20 $(BUILD)/final/views_$$corner.log; exit 1; }; \
+	for cases in latency_extra_stage "latency_flag_loop latency_extra_stage"; do \
+		log=$(BUILD)/$(SIM_STAGE)/$$(echo $$cases | tr ' ' '+').log; \
+		if SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(SIM_STAGE)/$(DESIGN).odb CASE="$$(printf 'tests/cases/%s.tcl ' $$cases)" \
+			$(OPENROAD) scripts/psum_latency.tcl > $$log 2>&1; then \
+			echo "latency passed an extra stage ($$cases)"; exit 1; \
+		fi; \
+		grep -q '^latency: [1-9][0-9]* failures' $$log || { echo "latency did not finish ($$cases)"; tail -n 5 $$log; exit 1; }; \
+		grep '^FAIL' $$log | head -3 | sed "s|^|$$cases: |"; \
 	done
-	ls $(BUILD)/views
+	SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(SIM_STAGE)/$(DESIGN).odb CASE=tests/cases/latency_flag_loop.tcl \
+		$(OPENROAD) scripts/psum_latency.tcl 2>&1 | tee $(BUILD)/$(SIM_STAGE)/latency_flag_loop.log | grep -E '^(latency|FAIL)' \
+		| sed 's|^|latency_flag_loop: |'
 
-# a clean build to GDS, the sign-off run, and the project's own checks on the routed slice
-signoff: gds
+# SRAM placement and the grid below TopMetal1 of a revision against the base it started from
+START ?= build/flow/final/$(DESIGN).odb
+FINAL ?= $(BUILD)/final/$(DESIGN).odb
+frozen-compare:
+	START=$(START) FINAL=$(FINAL) $(OPENROAD) scripts/frozen_compare.tcl 2>&1 \
+		| tee $(BUILD)/final/frozen_compare.log | grep -E '^(frozen|FAIL)'
+
+# each case changes the start database in memory and must fail against the start itself
+frozen-compare-bad:
+	for case in tests/cases/frozen_*.tcl; do \
+		log=$(BUILD)/final/$$(basename $$case .tcl).log; \
+		if START=$(START) FINAL=$(START) CASE=$$case $(OPENROAD) scripts/frozen_compare.tcl > $$log 2>&1; then \
+			echo "$$case: the compare passed a bad input"; exit 1; \
+		fi; \
+		grep -q '^frozen: [1-9][0-9]* differences' $$log || { echo "$$case: the compare did not finish"; tail -n 5 $$log; exit 1; }; \
+		grep '^FAIL' $$log | sed "s|^|$$case: |"; \
+	done
+
+# Hand-off views of a routed database that is already built: SPEF and Liberty for each
+# corner, one session each, then the SDC of each mode, LEF, netlist and GDS. It runs no
+# stage, so that a revision's database is taken as it is.
+VIEWS_DATABASE ?= $(BUILD)/final/$(DESIGN).odb
+VIEWS_GDS ?= $(BUILD)/final/$(DESIGN).gds
+VIEWS_DIR ?= $(BUILD)/views
+views:
+	@for file in $(VIEWS_DATABASE) $(VIEWS_GDS); do \
+		test -f $$file || { echo "views: $$file does not exist"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_DIR)
+	for view in CORNER=slow CORNER=fast MODE=func MODE=shift; do \
+		log=$(VIEWS_DIR)/$${view#*=}.log; \
+		env $$view DATABASE=$(VIEWS_DATABASE) VIEWS=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+			|| { tail -n 20 $$log; exit 1; }; \
+		grep '^views:' $$log; \
+	done
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	ls $(VIEWS_DIR)
+
+# A clean build of the base and both revisions to GDS, a sign-off run on each, side by
+# side, and the project's own checks on each routed database.
+OWN_CHECKS := check-floorplan clock-report latency latency-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
+	clock-report-bad check-floorplan-bad
+SIGNOFF_THREADS := 5
+signoff: gds $(REVISIONS)
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) --record || status=$$?; \
-	$(MAKE) AUDIT_STAGE=final CLOCK_STAGE=final check-floorplan clock-report latency latency-bad \
-		scan-sim scan-sim-bad reset-sim reset-sim-bad clock-report-bad check-floorplan-bad || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_THREADS) --record \
+		> build/signoff/full.log 2>&1 & jobs="full:$$!"; \
+	for revision in $(REVISIONS); do \
+		sleep 60; \
+		signoff run signoff/$(DESIGN)_$$revision.toml --out build/signoff/$$revision -j $(SIGNOFF_THREADS) --record \
+			> build/signoff/$$revision.log 2>&1 & jobs="$$jobs $$revision:$$!"; \
+	done; \
+	for job in $$jobs; do \
+		wait $${job#*:} || status=1; \
+		echo "signoff $${job%%:*}: $$(tail -n 1 build/signoff/$${job%%:*}.log)"; \
+	done; \
+	$(MAKE) AUDIT_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/full/parasitics $(OWN_CHECKS) \
+		frozen-compare-bad START=$(BASE)/final/$(DESIGN).odb || status=1; \
+	for revision in $(REVISIONS); do \
+		$(MAKE) BUILD=build/$$revision AUDIT_STAGE=final CLOCK_STAGE=final SIM_STAGE=final \
+			CLOCK_SPEF_DIR=build/signoff/$$revision/parasitics $(OWN_CHECKS) \
+			frozen-compare START=$(BASE)/final/$(DESIGN).odb FINAL=build/$$revision/final/$(DESIGN).odb || status=1; \
+	done; \
 	exit $$status
 
 early:
@@ -204,6 +321,52 @@ picture:
 	STAGE=$(AUDIT_STAGE) $(OPENROAD) flow/picture.tcl > $(BUILD)/$(AUDIT_STAGE)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
 		-rd def_file=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).def -rd png_file=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).png
+
+# A revision's rtl, tb, model and cases are those of the base with eco/REVISION_*.patch
+# applied, and its cases are generated again by its own model. The tree is built beside
+# the old one and synchronized into it, so that its files change only where they differ.
+.PHONY: revision-tree revision-bad ci-revisions
+REVISION ?= eco1
+REVISION_TREE = build/$(REVISION)/tree
+REVISION_PATCH = $(wildcard eco/$(REVISION)_*.patch)
+revision-tree:
+	@test $(words $(REVISION_PATCH)) -eq 1 || { echo "revision-tree: no single patch eco/$(REVISION)_*.patch"; exit 1; }
+	rm -rf $(REVISION_TREE).new
+	mkdir -p $(REVISION_TREE).new/tests
+	rsync -a --exclude __pycache__ rtl tb model $(REVISION_TREE).new/
+	rsync -a tests/cases $(REVISION_TREE).new/tests/
+	patch -d $(REVISION_TREE).new -p1 -s --no-backup-if-mismatch < $(REVISION_PATCH)
+	PYTHONDONTWRITEBYTECODE=1 python3 $(REVISION_TREE).new/model/gen_cases.py
+	mkdir -p $(REVISION_TREE)
+	rsync -a --checksum --delete $(REVISION_TREE).new/ $(REVISION_TREE)/
+	rm -rf $(REVISION_TREE).new
+
+# Each hand-written fault tests/cases/REVISION_*.patch, applied to the revision's RTL, must
+# make the revision's own bench run fail, and the same run on the revision itself must pass.
+bad_run_eco1 := +test=rounding
+bad_run_eco2 := +test=overflow
+KIT_MODELS = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
+revision-bad: revision-tree
+	for case in $(REVISION) tests/cases/$(REVISION)_*.patch; do \
+		bad=build/$(REVISION)/bad/$$(basename $$case .patch); \
+		rm -rf $$bad; \
+		mkdir -p $$bad; \
+		cp -r $(REVISION_TREE)/rtl $$bad/; \
+		test $$case = $(REVISION) || patch -d $$bad -p1 -s --no-backup-if-mismatch < $$case; \
+		verilator --binary --build-jobs 4 --timing --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-style \
+			-DFUNCTIONAL -DUNIT_DELAY= --top-module rbf_slice_tb --Mdir $$bad/obj -o bench $(KIT_MODELS) \
+			$$bad/rtl/*.sv $(REVISION_TREE)/tb/rbf_slice_tb.sv > $$bad/build.log 2>&1 || { tail -n 20 $$bad/build.log; exit 1; }; \
+		$$bad/obj/bench $(bad_run_$(REVISION)) > $$bad/run.log 2>&1 || true; \
+		if [ $$case = $(REVISION) ]; then \
+			grep -q '^BENCH PASS' $$bad/run.log || { echo "$(REVISION): its own run fails"; tail -n 5 $$bad/run.log; exit 1; }; \
+			echo "$(REVISION): $(bad_run_$(REVISION)) passes"; \
+		else \
+			grep -q '^BENCH FAIL' $$bad/run.log || { echo "$$case: the bench passed a faulty revision"; exit 1; }; \
+			grep -m 1 '^ERROR' $$bad/run.log | sed "s|^|$$case: |"; \
+		fi; \
+	done
 
 # ci: full size through global placement and the scan chains, without the timing and
 # routability modes of the placer
@@ -218,16 +381,27 @@ ci-physical: ci-place
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
 
+# the benches of both revisions on their patched trees
+ci-revisions:
+	status=0; \
+	for revision in eco1 eco2; do \
+		{ $(MAKE) --no-print-directory revision-tree REVISION=$$revision \
+			&& signoff run signoff/rbf_slice_$$revision.toml --only lock,design,bench --out build/ci/$$revision -j 2; } \
+			|| status=1; \
+	done; \
+	exit $$status
+
 ci:
 	@mkdir -p build/ci
 	$(MAKE) ci-function > build/ci/function.log 2>&1 & function=$$!; \
 	$(MAKE) ci-physical > build/ci/physical.log 2>&1 & physical=$$!; \
+	$(MAKE) ci-revisions > build/ci/revisions.log 2>&1 & revisions=$$!; \
 	passed=0; failed=0; \
-	for job in function:$$function physical:$$physical; do \
+	for job in function:$$function physical:$$physical revisions:$$revisions; do \
 		if wait $${job#*:}; then passed=$$((passed + 1)); echo "ci: $${job%%:*} passed"; \
 		else failed=$$((failed + 1)); echo "ci: $${job%%:*} FAILED"; tail -n 40 build/ci/$${job%%:*}.log; fi; \
 	done; \
-	grep -h '^SIGNOFF' build/ci/function.log build/ci/physical.log || true; \
+	grep -h '^SIGNOFF' build/ci/function.log build/ci/physical.log build/ci/revisions.log || true; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -146,3 +146,299 @@ diff -ru a/rtl/rbf_slice.sv b/rtl/rbf_slice.sv
      );
  
  endmodule
+diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
+--- a/tb/rbf_slice_tb.sv
++++ b/tb/rbf_slice_tb.sv
+@@ -23,6 +23,7 @@
+ 
+     // register map
+     localparam logic [7:0] CONTROL = 8'h02;
++    localparam logic [7:0] STATUS = 8'h05;
+     localparam logic [7:0] UNUSED = 8'h0F;
+ 
+     logic                   core_clk = 1'b0;
+@@ -814,6 +815,62 @@
+         trial_name = "";
+     endtask
+ 
++    // a wrap on both lines in each clock around a write that clears the overflow flags
++    logic [47:0] overflow_parameters[3];
++
++    task automatic overflow_test();
++        int unsigned delay, line_free, start, add_clock;
++        logic [15:0] clears[4] = '{16'h0030, 16'h0010, 16'h0020, 16'h0000};
++        logic [15:0] read_data;
++        longint port_edge;
++        bit found;
++        int trials = 0;
++        $readmemh({folder, "/parameters.hex"}, overflow_parameters);
++        delay = overflow_parameters[0];
++        line_free = cycle + 8;
++        for (int after = -2; after <= 2; after++) begin
++            foreach (clears[kind]) begin
++                trial_name = $sformatf("(overflow trial: add %0d clocks after A+1, write %h)",
++                                       after, clears[kind]);
++                access(1'b1, STATUS, 16'h003F);
++                access(1'b0, STATUS, 16'h0000, 16'hFFFF);
++
++                // the line's only output reaches the add register at A + 1 + after
++                wait_idle();
++                found = 1'b0;
++                for (longint j = port_edges + 2; j < port_edges + 40 && !found; j++) begin
++                    add_clock = access_clock(j) + 1 + after;
++                    for (int wait_clocks = 1; wait_clocks <= 4 && !found; wait_clocks++) begin
++                        start = add_clock - 4 * delay - 21 - wait_clocks;
++                        if (sample_edge(start) && start >= cycle + 16 && start >= line_free) begin
++                            found = 1'b1;
++                            port_edge = j;
++                        end
++                    end
++                end
++                if (!found)
++                    fail("no port edge for the trial");
++                start_at[start] = 1'b1;
++                upstream_at[add_clock - 2] = overflow_parameters[1];
++                expected.push_back('{add_clock + 1, overflow_parameters[2]});
++                line_free = start + 4 * (delay + 7);
++
++                while (port_edges != port_edge - 1)
++                    @(negedge port_clk);
++                handshake(1'b1, STATUS, clears[kind], read_data);
++                if (ack_edge != port_edge + 3)
++                    fail("status write not taken at the expected port_clk edge");
++                wait_outputs();
++
++                // a flag set at A+1 or later stays, one set earlier is cleared by a 1
++                access(1'b0, STATUS, after >= 0 ? 16'h0030 : 16'h0030 & ~clears[kind], 16'hFFFF);
++                trials++;
++            end
++        end
++        trial_name = "";
++        $display("%0d overflow trials", trials);
++    endtask
++
+     initial begin
+         void'($value$plusargs("test=%s", test));
+         void'($value$plusargs("seed=%d", seed));
+@@ -825,7 +882,9 @@
+             port_phase = 88997;
+         else
+             port_phase = 12347 + 10000 * (seed % 7);
+-        folder = seed != 0 ? $sformatf("tests/cases/%s_%0d", test, seed) : {"tests/cases/", test};
++        // the revision's cases are generated in its own tree
++        folder = seed != 0 ? $sformatf("build/eco2/tree/tests/cases/%s_%0d", test, seed)
++                           : {"build/eco2/tree/tests/cases/", test};
+         run_clocks();
+         load_case();
+ 
+@@ -842,6 +901,8 @@
+             commit_test();
+         else if (test == "handshake_reset")
+             handshake_reset_test();
++        else if (test == "overflow")
++            overflow_test();
+ 
+         if (test == "workload")
+             $display("FIGURE clocks_per_sample %0.3f", real'(last_output - first_output) / (outputs_seen - 1));
+diff -ru a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -13,8 +13,8 @@
+ from rbf_model import (  # noqa: E402
+     CHAIN_HEAD, CHANNELS, COMMIT, CONFIG, CONTROL, EARLY, EMPTY, FULL, IDENT,
+     LINE_COUNT, LINE_DELAY, LINE_LENGTH, ONE, RANGE, STATUS, CHANNEL_REGISTERS,
+-    MASK24, READ, Stimulus, release_edge, channel_address, channel_fields, channel_words,
+-    check_chain, expected_lines, focus_track, minimum_delay, signed, simulate, term_limits)
++    END, MASK24, OVERFLOW0, READ, UPSTREAM, Stimulus, release_edge, channel_address, channel_fields,
++    channel_words, check_chain, expected_lines, focus_track, minimum_delay, signed, simulate, term_limits)
+ 
+ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+ HEADER = "// generated by model/gen_cases.py from the reference model, do not edit"
+@@ -665,9 +665,142 @@
+     finish(case)
+ 
+ 
++# overflow: partial sums that wrap on either line, the flags sticky, cleared by writing 1 and by
++# core reset, never in the head
++
++LIMIT = 1 << 23
++
++
++def over(own, beyond):
++    """Upstream sum that puts the line's total at its 24-bit limit on the side of own, plus beyond."""
++    assert own != 0
++    if own > 0:
++        return LIMIT - 1 - own + beyond
++    return -LIMIT - own - beyond
++
++
++def against(own):
++    """Upstream sum at the limit of the other sign, which own moves back inside the range."""
++    return -LIMIT if own > 0 else LIMIT - 1
++
++
++def overflow():
++    case = Case("overflow")
++    st = case.stimulus
++    st.stream_on(seed=0x5EED0008)
++    case.idle_until(st.stream + 4 * 40)
++    channels = {c: focus(pos=1.0 + 0.25 * c, rate=0.9 + 0.01 * c, steer=(0.375, -1.5),
++                         apod=255 - 20 * c) for c in range(CHANNELS)}
++    delay = minimum_delay(channels.values()) + 1
++
++    def run_ahead(end):
++        trial = Stimulus()
++        trial.commands = list(st.commands)
++        trial.add(END, end)
++        model, _ = simulate(trial)
++        return model
++
++    def chained(sums):
++        """A line whose upstream sum n is sums(n, own sums of output n), each waiting four clocks."""
++        start, last = case.line()
++        model = run_ahead(case.line_end + 40)
++        owns = [own for edge, own in model.pushes if edge > start]
++        assert len(owns) == case.length
++        for n, own in enumerate(owns):
++            line0, line1 = sums(n, own, owns)
++            st.upstream(start + 4 * (case.delay + n) + 23, line0 & MASK24 | (line1 & MASK24) << 24)
++        return start, last + 12
++
++    def read_status(last):
++        st.read(STATUS, edge=last + 8)
++        st.sync()
++
++    # the head ignores upstream sums, even those that would wrap
++    case.configure(delay=delay, length=12, channels=channels, head=True)
++    start, last = chained(lambda n, own, owns: (over(own[0], 1), over(own[1], 1)))
++    read_status(last)
++
++    # one wrap of one line, the other line at its limit, then a line at the limits of the other sign
++    # and writes of 0 and of the other bits, which all leave the flag set
++    case.configure(head=False, commit=False)
++    for line, sign in ((0, 1), (1, -1), (0, -1), (1, 1)):
++        def sums(n, own, owns, line=line, sign=sign):
++            chosen = next(k for k, pair in enumerate(owns) if pair[line] * sign > 0)
++            words = [over(own[0], 0), over(own[1], 0)]
++            if n == chosen:
++                words[line] = over(own[line], 1)
++            return words
++        start, last = chained(sums)
++        read_status(last)
++        start, last = chained(lambda n, own, owns: (against(own[0]), against(own[1])))
++        read_status(last)
++        st.write(STATUS, 0)
++        st.read(STATUS)
++        st.write(STATUS, 0x3F & ~(OVERFLOW0 << line))
++        st.read(STATUS)
++        st.write(STATUS, OVERFLOW0 << line)
++        st.read(STATUS)
++        st.sync()
++
++    # both lines in one output
++    def both(n, own, owns):
++        return over(own[0], 1 if n == 5 else 0), over(own[1], 1 if n == 5 else 0)
++
++    start, last = chained(both)
++    read_status(last)
++
++    # a port reset keeps the flags, a core reset clears them
++    st.port_reset(edge=st.edge + 8)
++    st.edge += 200
++    st.read(STATUS)
++    st.sync()
++    edge = st.edge + 8
++    st.core_reset(edge=edge)
++    st.edge = release_edge(edge, 200000) + 4
++    st.read(STATUS)
++    st.read(LINE_COUNT)
++    st.sync()
++    case.channels = [cleared() for _ in range(CHANNELS)]
++    case.delay, case.length, case.control = 2, 0, 0
++    case.line_end = 0
++    case.idle_until(st.edge + 4 * 40)
++
++    # upstream sums at the limit that find no own sum pass unchanged, then wraps after the reset
++    case.configure(delay=delay, length=12, channels=channels, head=False)
++    for n in range(2):
++        st.upstream(st.edge + 8 * n + 4, (LIMIT - 1) | LIMIT << 24)
++    st.edge += 40
++    read_status(st.edge)
++    st.write(STATUS, EMPTY)
++    st.sync()
++    def apart(n, own, owns):
++        return over(own[0], 1 if n == 0 else 0), over(own[1], 1 if n == 11 else 0)
++
++    start, last = chained(apart)
++    read_status(last)
++    st.write(STATUS, 0x3F)
++    st.sync()
++
++    # A steady stream gives the same own sums in every output. The testbench takes the upstream
++    # sum and output of this line to time wraps against writes that clear the flags.
++    st.stream_on(seed=0x5EED000A, period=1)
++    case.idle_until(st.stream + 4 * 16)
++    case.configure(length=1)
++    start, last = chained(lambda n, own, owns: (over(own[0], 1), over(own[1], 1)))
++    read_status(last)
++    st.write(STATUS, 0x3F)
++    st.read(STATUS)
++    st.sync()
++    model = run_ahead(max(st.edge, case.line_end) + 40)
++    upstream = next(argument for op, edge, argument in st.commands if op == UPSTREAM and edge > start)
++    output = next(value for edge, value in model.outputs if edge > start)
++    parameters = ["%012x" % value for value in (case.delay, upstream, output)]
++    finish(case, extra={"parameters.hex": parameters})
++
++
+ def main():
+     generators = [workload, registers, priming, spacing, chain, limits, commit, handshake_reset,
+-                  lambda: resets(1), lambda: resets(2), lambda: random_lines(1)]
++                  lambda: resets(1), lambda: resets(2), lambda: random_lines(1), overflow]
+     for generator in generators:
+         generator()
+     total = 0
+diff -ru a/model/rbf_model.py b/model/rbf_model.py
+--- a/model/rbf_model.py
++++ b/model/rbf_model.py
+@@ -39,6 +39,8 @@
+ EARLY = 1 << 1
+ EMPTY = 1 << 2
+ FULL = 1 << 3
++OVERFLOW0 = 1 << 4
++OVERFLOW1 = 1 << 5
+ 
+ # channel page, offset to (name, mask)
+ CHANNEL_REGISTERS = {
+@@ -199,6 +201,7 @@
+         self.generation = 0
+         self.changes = 0
+         self.outputs = []
++        self.pushes = []
+         self.reset()
+ 
+     # reset values
+@@ -283,6 +286,7 @@
+             return
+         if self.line is None or self.line.generation != line_generation:
+             return
++        self.pushes.append((edge, own))
+         if self.control & CHAIN_HEAD:
+             value = (own[0] & MASK24) | (own[1] & MASK24) << 24
+             self.outputs.append((edge + 1, value))
+@@ -303,6 +307,15 @@
+             low = (upstream + own[0]) & MASK24
+             high = ((upstream >> 24) + own[1]) & MASK24
+             value = low | high << 24
++
++            # the overflow flags are set in the clock of the add, before the output register
++            wrapped = 0
++            for line, bit in ((0, OVERFLOW0), (1, OVERFLOW1)):
++                total = signed(upstream >> 24 * line, 24) + own[line]
++                if not -(1 << 23) <= total < 1 << 23:
++                    wrapped |= bit
++            if wrapped:
++                self.event_status(edge, wrapped, generation)
+         else:
+             value = upstream
+             self.schedule(edge + 1, "status", EMPTY, self.generation)

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] eco.tcl]
+
+# Rounding adds the kept bit 3 of the product to bits 21 to 4 on their way into the
+# truncation register. An incrementer with a ripple carry, one exclusive-or and one AND
+# gate a bit, sits between each product register and its term1 register.
+for {set channel 0} {$channel < $channels} {incr channel} {
+    set prefix "gen_channel\\\[$channel\\\].u_channel"
+    set carry [pin_net [register "$prefix.u_apod.rounding_bit_reg"] Q]
+    for {set bit 0} {$bit < 18} {incr bit} {
+        set term [register "$prefix.term1\\\[$bit\\\]_reg"]
+        set delayed [pin_net $term D]
+        set product [source_net $delayed]
+        set source [expr {$bit + 4}]
+        if {![string match "*product\\\\\\\[$source\\\\\\\]_reg" [[driver $product] getName]]} {
+            error "eco: [$term getName] takes [[driver $product] getName], not product bit $source"
+        }
+
+        # the sum takes the product after any hold buffer, the carry before it
+        set sum [new_net eco1_ch${channel}_sum$bit]
+        add_cell sg13g2_xor2_1 eco1_ch${channel}_xor$bit [list A $delayed B $carry X $sum]
+        move_pin $term D $sum
+        if {$bit < 17} {
+            set next [new_net eco1_ch${channel}_carry[expr {$bit + 1}]]
+            add_cell sg13g2_and2_1 eco1_ch${channel}_and[expr {$bit + 1}] [list A $product B $carry X $next]
+            set carry $next
+        }
+    }
+}
+
+# counts ahead of routing
+set changes [count_changes]
+if {$changes > 300} {
+    error "eco: $changes cells added or moved, over the limit of 300"
+}
+
+route_revision 1
+extract_corners routed
+report_slack "round 1, extracted"
+if {[mend_endpoints 1] > 0} {
+    count_changes
+    route_revision 2
+    extract_corners mended
+    report_slack "round 2, extracted"
+    if {[mend_endpoints 2] > 0} {
+        error "eco: touched register inputs still under the hold margin"
+    }
+}
+count_changes
+save_revision
+progress "saved"
