@@ -292,6 +292,9 @@ proc route_revision {round} {
         puts "eco: round $round, [detailed_route_num_drvs] routing violations after antenna pass $pass"
     }
     progress "round $round, detailed route"
+
+    # Extraction drops the router's patch wires, so the database and DEF are written first.
+    save_revision
 }
 
 # Touched register inputs below the hold margin at the fast corner get a delay cell ahead

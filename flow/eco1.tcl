@@ -46,5 +46,4 @@ if {[mend_endpoints 1] > 0} {
     }
 }
 count_changes
-save_revision
-progress "saved"
+progress "done"
