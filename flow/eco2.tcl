@@ -1,25 +1,56 @@
 source [file join [file dirname [info script]] eco.tcl]
 
+# A start net that already drives the kit's fanout limit of 8 hands one of its loads to a
+# buffer, whose output then also takes the revision's new load.
+proc tap {net} {
+    global clock_fanout_limit
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set loads "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" $iterm
+        }
+    }
+    if {[dict size $loads] < $clock_fanout_limit} {
+        return $net
+    }
+    set moved ""
+    foreach key [lsort [dict keys $loads]] {
+        set iterm [dict get $loads $key]
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            set moved $iterm
+            break
+        }
+    }
+    if {$moved eq ""} {
+        error "eco: [$net getName] drives only registers, none can move behind a buffer"
+    }
+    set name eco2_tap_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    set tapped [new_net $name]
+    add_cell sg13g2_buf_1 ${name}_gate [list A $net X $tapped]
+    move_pin [$moved getInst] [[$moved getMTerm] getName] $tapped
+    return $tapped
+}
+
 # The flags sit beside the add registers of their line. A line wraps when the relayed sum
 # and the buffered own sum have one sign and the add stage's input has the other. The
 # relayed sum's sign and the buffer's oldest entry are registers, and whenever a pop adds
 # the two the D input of the add register holds their sum, so the flag reads that net.
 set relay_valid [register u_psum.relay_valid_reg]
-set head [pin_net [register chain_head_reg] Q]
+set head [tap [pin_net [register chain_head_reg] Q]]
 set core_reset [pin_net $relay_valid RESET_B]
 
 set head_n [new_net eco2_head_n]
 add_cell sg13g2_inv_1 eco2_head_n_gate [list A $head Y $head_n]
 set filled [new_net eco2_filled]
-add_cell sg13g2_or2_1 eco2_filled_gate [list A [pin_net [register {u_psum.count\[0\]_reg}] Q] \
-    B [pin_net [register {u_psum.count\[1\]_reg}] Q] X $filled]
+add_cell sg13g2_or2_1 eco2_filled_gate [list A [tap [pin_net [register {u_psum.count\[0\]_reg}] Q]] \
+    B [tap [pin_net [register {u_psum.count\[1\]_reg}] Q]] X $filled]
 set pop [new_net eco2_pop]
-add_cell sg13g2_and3_1 eco2_pop_gate [list A $head_n B [pin_net $relay_valid Q] C $filled X $pop]
+add_cell sg13g2_and3_1 eco2_pop_gate [list A $head_n B [tap [pin_net $relay_valid Q]] C $filled X $pop]
 
 # register 0x05 in page 0, decoded from the access registers
 set address {}
 for {set bit 0} {$bit < 8} {incr bit} {
-    lappend address [pin_net [register "access_address\\\[$bit\\\]_reg"] Q]
+    lappend address [tap [pin_net [register "access_address\\\[$bit\\\]_reg"] Q]]
 }
 set page_zero [new_net eco2_page_zero]
 add_cell sg13g2_nor4_1 eco2_page_zero_gate [list A [lindex $address 4] B [lindex $address 5] \
@@ -30,20 +61,13 @@ set status [new_net eco2_status]
 add_cell sg13g2_and4_1 eco2_status_gate [list A $page_zero B $odd_zero C [lindex $address 0] \
     D [lindex $address 2] X $status]
 set write_status [new_net eco2_write_status]
-add_cell sg13g2_and3_1 eco2_write_status_gate [list A [pin_net [register access_valid_reg] Q] \
-    B [pin_net [register access_write_reg] Q] C $status X $write_status]
-
-# the port takes read data in stage 2 of its handshake
-set stage_low_n [new_net eco2_stage_low_n]
-add_cell sg13g2_inv_1 eco2_stage_low_n_gate [list A [pin_net [register {u_regport.stage\[0\]_reg}] Q] Y $stage_low_n]
-set read_status [new_net eco2_read_status]
-add_cell sg13g2_and3_1 eco2_read_status_gate [list A [pin_net [register {u_regport.stage\[1\]_reg}] Q] \
-    B $stage_low_n C $status X $read_status]
+add_cell sg13g2_and3_1 eco2_write_status_gate [list A [tap [pin_net [register access_valid_reg] Q]] \
+    B [tap [pin_net [register access_write_reg] Q]] C $status X $write_status]
 
 foreach {line sign own} {0 23 20 1 47 41} {
     set add [register "u_psum.add_sum\\\[$sign\\\]_reg"]
-    set relay_sign [pin_net [register "u_psum.relay_sum\\\[$sign\\\]_reg"] Q]
-    set own_sign [pin_net [register "u_psum.oldest\\\[$own\\\]_reg"] Q]
+    set relay_sign [tap [pin_net [register "u_psum.relay_sum\\\[$sign\\\]_reg"] Q]]
+    set own_sign [tap [pin_net [register "u_psum.oldest\\\[$own\\\]_reg"] Q]]
     set flag_net [new_net "overflow\\\[$line\\\]"]
 
     set same [new_net eco2_same$line]
@@ -56,7 +80,7 @@ foreach {line sign own} {0 23 20 1 47 41} {
     # a write of 1 clears the flag, and a wrap in the same clock sets it again
     set kept [new_net eco2_kept$line]
     add_cell sg13g2_nand2_1 eco2_kept${line}_gate [list A $write_status \
-        B [pin_net [register "access_data\\\[[expr {$line + 4}]\\\]_reg"] Q] Y $kept]
+        B [tap [pin_net [register "access_data\\\[[expr {$line + 4}]\\\]_reg"] Q]] Y $kept]
     set next [new_net eco2_next$line]
     add_cell sg13g2_a21o_1 eco2_next${line}_gate [list A1 $flag_net A2 $kept B1 $wrapped X $next]
 
@@ -66,13 +90,18 @@ foreach {line sign own} {0 23 20 1 47 41} {
         CLK [pin_net $add CLK] RESET_B $core_reset SCE [pin_net $add SCE] SCD [pin_net $add SCD]]]
     move_pin $add SCD $flag_net
 
-    # STATUS bit 4 + line reads the flag
+    # STATUS bit 4 + line reads the flag. The port's read register loads through a
+    # multiplexer whose select is the load condition, so the flag joins its data input.
     set read [register "u_regport.core_read\\\[[expr {$line + 4}]\\\]_reg"]
+    set load [driver [pin_net $read D]]
+    if {![string match sg13g2_mux2_* [[$load getMaster] getName]] || [pin_net $load A0] ne [pin_net $read Q]} {
+        error "eco: [$read getName] does not load through a multiplexer that holds its output"
+    }
     set shown [new_net eco2_shown$line]
-    add_cell sg13g2_and2_1 eco2_shown${line}_gate [list A $read_status B $flag_net X $shown]
-    set read_next [new_net eco2_read$line]
-    add_cell sg13g2_or2_1 eco2_read${line}_gate [list A [pin_net $read D] B $shown X $read_next]
-    move_pin $read D $read_next
+    add_cell sg13g2_and2_1 eco2_shown${line}_gate [list A $status B $flag_net X $shown]
+    set read_data [new_net eco2_read$line]
+    add_cell sg13g2_or2_1 eco2_read${line}_gate [list A [pin_net $load A1] B $shown X $read_data]
+    move_pin $load A1 $read_data
 }
 
 # counts ahead of routing

@@ -62,7 +62,8 @@ reason = "the core's reset reaches the port front end only through a synchronize
 start = "build/flow/final/rbf_slice.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "pins, outline, clock tree and the TopMetal1 straps of the grid are frozen, and the SRAMs and lower grid are compared by scripts/frozen_compare.tcl"
+except = ["overflow[0]_reg", "overflow[1]_reg"]
+reason = "pins, outline, clock tree and the TopMetal1 straps of the grid are frozen, and the SRAMs and lower grid are compared by scripts/frozen_compare.tcl; the two overflow flags are new sinks on the clock leaves of the add registers, which were kept to six sinks for them"
 
 [[goal]]
 figure = "eco_instances"
