@@ -287,7 +287,8 @@ views:
 	ls $(VIEWS_DIR)
 
 # A clean build of the base and both revisions to GDS, a sign-off run on each, side by
-# side, and the project's own checks on each routed database.
+# side, and the project's own checks on each routed database, every one of them run even
+# after a failure.
 OWN_CHECKS := check-floorplan clock-report latency latency-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
 	clock-report-bad check-floorplan-bad
 SIGNOFF_THREADS := 5
@@ -305,10 +306,10 @@ signoff: gds $(REVISIONS)
 		wait $${job#*:} || status=1; \
 		echo "signoff $${job%%:*}: $$(tail -n 1 build/signoff/$${job%%:*}.log)"; \
 	done; \
-	$(MAKE) AUDIT_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/full/parasitics $(OWN_CHECKS) \
+	$(MAKE) -k AUDIT_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/full/parasitics $(OWN_CHECKS) \
 		frozen-compare-bad START=$(BASE)/final/$(DESIGN).odb || status=1; \
 	for revision in $(REVISIONS); do \
-		$(MAKE) BUILD=build/$$revision AUDIT_STAGE=final CLOCK_STAGE=final SIM_STAGE=final \
+		$(MAKE) -k BUILD=build/$$revision AUDIT_STAGE=final CLOCK_STAGE=final SIM_STAGE=final \
 			CLOCK_SPEF_DIR=build/signoff/$$revision/parasitics $(OWN_CHECKS) \
 			frozen-compare START=$(BASE)/final/$(DESIGN).odb FINAL=build/$$revision/final/$(DESIGN).odb || status=1; \
 	done; \

@@ -219,3 +219,66 @@ specification settles it.
        scale of 60 elements, d_p from -3 to 3 at the tail's minimum spacing
        and one period under it, and the full-scale figures of
        ``python3 model/rbf_model.py``
+
+Findings on the revision plan
+-----------------------------
+
+The plan for the two revisions and the hand-off had the same kind of review,
+against the definitions of the sign-off checks and the rules for changes after
+netlist freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - A revision's configuration that changes only ``files.synth`` still runs
+       the bench, gate simulation, coverage and mutants on the frozen RTL and
+       bench. A product of 0x18 gives 1 in the RTL and 2 in the rounding
+       netlist, and the truncating model fails the gate simulation.
+     - serious
+     - Each revision's configuration names its own design file
+       (``eco/rbf_slice_eco1.json``, ``eco/rbf_slice_eco2.json``), which lists
+       the patched RTL, bench and cases in ``build/<revision>/tree``.
+     - ``signoff run signoff/rbf_slice_<revision>.toml --only
+       lock,design,bench`` in CI, and each revision's full run
+   * - E2
+     - The latency script fails on revision 2, because the flags take the
+       relay and add sums and feed themselves, so the walk from ``psum_in``
+       meets a loop through the flag register.
+     - serious
+     - Register stages are counted only on paths that reach ``psum_out``.
+     - ``make latency`` on revision 2, ``make latency-bad`` with
+       ``tests/cases/latency_flag_loop.tcl`` beside the extra-stage case
+   * - E3
+     - The clock report fails revision 2, because eco-site leaves are held to
+       six sinks and a leaf that takes a flag has seven, below the kit's 8.
+     - serious
+     - In a revision's folder the eco-site leaves are held to the kit's limit
+       of 8.
+     - ``make clock-report`` on revision 2, ``make clock-report-bad`` with
+       leaves of 7 (limit 6) and 9 (limit 8)
+   * - E4
+     - SRAM placement and the grid can't be shown frozen by the frozen check:
+       ``placement`` fails on any moved cell, ``layers`` on Metal1 or Metal5
+       fails on rerouted signal nets and new vias, and the floorplan check does
+       not compare SRAM origins.
+     - serious
+     - ``[frozen]`` keeps pins, pin order, outline, clock tree and the
+       TopMetal1 straps with their vias. ``scripts/frozen_compare.tcl``
+       compares SRAM origins, orientations and every supply shape below
+       TopMetal1 between the base and the revision.
+     - ``make frozen-compare`` on both revisions, ``make frozen-compare-bad``
+       with an SRAM moved one site and a removed strap
+   * - E5
+     - Revision 2 stacked on revision 1 leaves no revision with the flags and
+       without rounding if revision 1 is refused.
+     - serious
+     - Both revisions start from the routed base database of the same build,
+       independently, and their patches touch different modules.
+     - Revision 2's full run from the base (``make signoff``)

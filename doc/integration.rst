@@ -113,15 +113,57 @@ Metal5 horizontal. The block's supply straps use Metal1 (rails), Metal5 (over
 the SRAM row) and TopMetal1. TopMetal2 is left free for the chip top, and no
 wire of the block lies on it.
 
+Revisions
+---------
+
+The block is delivered in three revisions with one outline, one pin order and
+one supply layout. Revisions 1 and 2 are each made from the routed base by an
+ECO, and neither contains the other. The frozen check of sign-off holds the
+pins, the pin order, the outline, the clock tree and the TopMetal1 straps of
+each revision to the base, and ``scripts/frozen_compare.tcl`` holds the SRAM
+places and every supply shape below TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - revision
+     - change
+     - where
+   * - base
+     - as specified
+     -
+   * - 1
+     - each apodized product rounded to the nearest value
+       (t = floor((P + 8) / 16)) instead of truncated
+     - 210 cells, an incrementer in front of the 18 ``term1`` registers of
+       each channel, near the north edge of every channel column
+   * - 2
+     - sticky overflow flags OVERFLOW0 and OVERFLOW1 in STATUS bits 4 and 5,
+       cleared by writing 1 and by core reset
+     - 29 cells beside the add stage at the slice centre and the register
+       port: two new scan flops ``overflow[0]_reg`` and ``overflow[1]_reg``
+       on the clock leaves of ``u_psum.add_sum[23]_reg`` and ``[47]_reg``,
+       both in scan chain 3, and four delay cells for hold
+
+Revision 2 adds two registers, both in the ``core_clk`` domain and reset by
+``core_rst_n``. Scan chain 3 holds both and is two flops longer (961), so a
+test pattern for revision 2 differs from the base's in that chain. Software can't
+tell the revisions apart by the REVISION byte, which stays 0x01.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the final database to
-``build/flow/views/``: the abstract (``rbf_slice.lef``), the netlist
-(``rbf_slice.v``), the constraints as read (``rbf_slice.sdc``), and a SPEF
-and a Liberty timing model for each of the slow and the fast corner. Each
-corner's model is written in a session that has only that corner loaded, from
+``make views`` writes the hand-off views of a final folder to its ``views/``
+(``build/flow/views/``, ``build/eco1/views/``, ``build/eco2/views/``): the
+GDS, the abstract (``rbf_slice.lef``), the netlist (``rbf_slice.v``), the SDC
+of each mode (``rbf_slice_func.sdc``, ``rbf_slice_shift.sdc``), and a SPEF and
+a Liberty timing model for each of the slow and the fast corner. Each
+corner's SPEF is extracted with the kit's rules and scaled as sign-off scales
+it, to 112% of the capacitance at the slow corner and 88% at the fast corner,
+and its model is written in a session that has only that corner loaded, from
 the functional constraints without port drivers, so the top adds its own
-drivers once. The SPEF of both corners comes from the kit's nominal
-extraction rules and holds the same values, so the corner spread of wire
-capacitance (about 12% either way) is not in the views.
+drivers once. The models are timed with the kit's standard-cell Liberty,
+whose fast-corner hold reads 0.035 ns worse than the copy that sign-off reads
+(``runs/10-hand-off-views.rst``), so the top should keep that margin at the
+block's pins.
