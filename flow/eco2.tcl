@@ -87,7 +87,7 @@ foreach {line sign own} {0 23 20 1 47 41} {
     # The flag joins the add register's clock leaf and takes its place in the scan chain,
     # just ahead of it.
     set flag [add_cell sg13g2_sdfrbpq_1 "overflow\\\[$line\\\]_reg" [list D $next Q $flag_net \
-        CLK [pin_net $add CLK] RESET_B $core_reset SCE [pin_net $add SCE] SCD [pin_net $add SCD]]]
+        CLK [pin_net $add CLK] RESET_B [tap $core_reset] SCE [tap [pin_net $add SCE]] SCD [pin_net $add SCD]]]
     move_pin $add SCD $flag_net
 
     # STATUS bit 4 + line reads the flag. The port's read register loads through a
