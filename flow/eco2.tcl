@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] eco.tcl]
 
-# A start net that already drives the kit's fanout limit of 8 hands one of its loads to a
-# buffer, whose output then also takes the revision's new load.
+# A start net that already drives the kit's fanout limit of 8 hands one of its loads, a
+# gate where it has one, to a buffer, whose output then also takes the revision's new load.
 proc tap {net} {
     global clock_fanout_limit
     set loads [dict create]
@@ -13,16 +13,14 @@ proc tap {net} {
     if {[dict size $loads] < $clock_fanout_limit} {
         return $net
     }
-    set moved ""
-    foreach key [lsort [dict keys $loads]] {
+    set keys [lsort [dict keys $loads]]
+    set moved [dict get $loads [lindex $keys 0]]
+    foreach key $keys {
         set iterm [dict get $loads $key]
         if {![[[$iterm getInst] getMaster] isSequential]} {
             set moved $iterm
             break
         }
-    }
-    if {$moved eq ""} {
-        error "eco: [$net getName] drives only registers, none can move behind a buffer"
     }
     set name eco2_tap_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
     set tapped [new_net $name]
