@@ -6,94 +6,132 @@ ultrasound receive ASIC. It delays the samples of its ADC channels through one
 receive lines with four-tap polyphase FIRs, weights them with an apodization
 gain, sums the channels in one adder tree per line and adds the result to the
 24-bit partial sums from the slice to the west. It is closed in IHP SG13G2 at
-120 MHz as a hard block that the chip top places eight times. The built slice
-has 6 channels (CHANNELS = 6), the count within the accepted range of 6 to 10
-that comes nearest the planned size of about 31,000 cells.
+120 MHz as a hard block. The built slice has 6 channels (CHANNELS = 6), so the
+chip top chains 11 slices for the 64 elements, the last with two channels at
+zero weight. It is delivered as the base design and two revisions made as
+ECOs on its routed database: revision 1 rounds the apodized products, and
+revision 2 adds sticky overflow flags on the outgoing partial sums.
 
 ![routed slice](doc/layout.png)
 
-The picture shows the routed slice of run 09-fast-corner-wires (die 3,609.90
+The picture shows the routed base of the release build (run 13, die 3,609.90
 x 721.98 um): the SRAM row along the south edge with the Metal5 straps over
 it, the gaps between the SRAMs under placement blockages (orange), the
 partial-sum band across the middle and the register-port logic in the centre
-gap.
+gap. The revisions look the same at this scale.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
+Figures come from the build of run 13 (`runs/13-release-build.rst`), one
+`make signoff` of a clean checkout, unless another run is named.
 
-| target (Requirements, Targets) | limit | measured | run |
-|---|---|---|---|
-| core clock, setup, every mode, slow corner, extracted | 8.333 ns, slack at least 0 | +1.238 ns worst (func, slow); +3.526 ns in shift | 09-fast-corner-wires, sign-off |
-| hold, every mode and corner | slack at least 0 | +0.020 ns worst (fast corner, both modes) | 09-fast-corner-wires, sign-off |
-| setup at placement, func, slow, ideal clocks | within 5% of the period (-0.42 ns) | +0.46 ns | 08-extracted-estimate |
-| throughput | at most 4.0 clocks per sample | 4.0 | bench `test=workload` |
-| partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 09-fast-corner-wires, own latency check |
-| size | about 31,000 cells | 31,184 at synthesis (31,178 counted by sign-off), 42,920 routed without fill (6 channels) | 09-fast-corner-wires |
-| outline | 5:1, long side east-west, 46% at the start | die 3,609.90 x 721.98 um, 45.9% at the start | 09-fast-corner-wires |
-| signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | 09-fast-corner-wires, floorplan check and sign-off routing |
-| static IR drop | 3% per rail | 0.04% VDD, 0.05% VSS (fed over every TopMetal1 pin) | 09-fast-corner-wires, sign-off |
-| clock skew among registers, slow corner | 300 ps | 253 ps (placement parasitics) | 09-fast-corner-wires, clock report |
-| SRAM clock lead, slow corner | about 0.7 ns | 0.661 to 0.708 ns | 09-fast-corner-wires, clock report |
-| routing, LVS, antennas | no marker, no open or short, no violation | routed with 0 violations, LVS passed, no antenna violation | 09-fast-corner-wires, sign-off |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at every switching port | met | 09-fast-corner-wires, sign-off |
-| DRC (kit deck) | no marker | no marker in the main, back-end, well and extra-rule decks (density rules not run) | 09-fast-corner-wires, sign-off |
-| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.6% branches; 30 of 30, 18 of 20 | bench runs of the function checks |
+| target (Requirements, Targets) | limit | base | revision 1 | revision 2 |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on `rtl` only, listed as a fault of the command | not signed off (see Status) |
+| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.237 ns (func), +3.525 ns (shift) | +1.243 ns, +3.565 ns | met in its first two builds |
+| hold, every mode and corner | slack at least 0 | +0.020 ns (fast) | +0.022 ns (fast) | met in its first two builds |
+| throughput | at most 4.0 clocks per sample | 4.0 | 4.0 | 4.0 |
+| partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 4 | 4 |
+| size | about 31,000 cells | 31,178 at synthesis; 42,920 routed without fill (`runs/10-size.rst`) | 31,428 at synthesis; 43,130 routed | 29 cells added by the ECO, 4 delay cells for hold (second build: 26 and 4) |
+| outline | 5:1, 46% at the start, fixed at RTL freeze (die 2,606,200 to 2,606,300 um2) | die 3,609.90 x 721.98 um (2,606,276 um2), 45.9% at the start | same outline | same outline |
+| ECO size | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 8,610 nets rerouted | second build: 30 added, 0 moved |
+| frozen SRAMs, pins, clock tree, grid | unchanged | | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) | held in the second build (sign-off `frozen`) |
+| equivalence to the changed RTL | proved | proved against the RTL | `equiv` proved against the patched synthesis; `rtl` fails (see Status) | `equiv` proved in the second build; `rtl` failed in the first as for revision 1 |
+| signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | held | held |
+| static IR drop | 3% per rail, shared with the top | 0.048% (fed over every TopMetal1 strap) | 0.048% | not measured in a complete run |
+| routing, DRC, LVS, antennas | no violation, no marker | 0, 0 (density rules not run), LVS passed, 0 | 0, 0, passed, 0 | 0 routing violations in the ECO stage; decks not run |
+| slew, capacitance, fanout, port buffers | Liberty's limits | met | met | second build: one reset buffer at a fanout of 9, fixed in the third |
+| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.6%; 30 of 30, 18 of 20 control | 99.8%, 99.6%; 30 of 30, 18 of 20 | 16 of 16 bench runs (second build); 30 of 30, 18 of 20 control mutants on the revision's tree |
+| clock skew among registers, slow corner (plan) | 300 ps | 422 ps on sign-off's extracted SPEF, a miss (sign-off's own skew figure 390 ps) | 419 ps (miss) | not measured in a complete run |
+| SRAM clock lead, slow corner (plan) | about 0.7 ns | 0.506 to 0.694 ns (extracted) | 0.511 to 0.689 ns | not measured in a complete run |
+| routing usage along the SRAM row | no overflow | 0 overflow; SRAM pin edge at 32% (Metal2) and 49% (Metal3) of global-route capacity, the band at 57% and 57% (`runs/10-routing-usage.rst`) | | |
 
 ## Status
 
-The base slice is built at full size with 6 channels and signed off:
-`signoff run signoff/rbf_slice.toml` gave SIGNOFF PASS on the routed database
-and GDS of run 09-fast-corner-wires (flow commit 44b8860, RTL commit
-62861ac), in both modes (`func`, `shift`) at the slow, typical and fast
-corners, with its figures in `runs/signoff.csv`. `signoff/pending` is empty.
-`make signoff` in a fresh checkout then rebuilt the same placement, routed it
-again (the detailed router at 8 threads does not repeat its wiring exactly),
-and gave SIGNOFF PASS once more, with setup +1.238 ns and hold +0.020 ns, and
-with every one of the project's own scripts passing. The lock check had
-nothing to compare in that checkout. The decks' density
-rules are not part of the run. The hand-off as a whole is not signed off,
-since the two revisions are not applied yet.
+The base is signed off. In run 13, one `make signoff` of a clean checkout
+rebuilt it from the RTL to GDS, and `signoff run signoff/rbf_slice.toml` gave
+SIGNOFF PASS (28 passed; the lock had nothing to compare in that checkout,
+and `signoff lock` in the project passes). A second clean checkout built the
+same commit again to byte-identical databases at every stage
+(`runs/13-release-build.rst`), after the chain stage was made to delete its
+tie cells in name order (`runs/10-repeatability.rst`).
 
-The RTL is frozen at commit 62861ac (CHANNELS = 6). The frozen netlist gives
-a die of 3,609.90 x 721.98 um and a core of 3,594.24 x 706.86 um, with a
-utilization of 45.9% at the start (standard cells after scan replacement and
-the six SRAMs over the core). From here on an RTL change needs a reason from a
-report, a review or a failing test, and the two revisions are applied as ECOs
-on the routed database. The first revision is sized at 222 added cells
-(`runs/eco1-size.rst`). Neither revision has been applied yet.
+Netlist freeze is declared on the base of run 13: RTL of commit 62861ac, flow
+of commit 1c929e4. The revisions start from the base database that the same
+`make` run builds (`build/flow/final/rbf_slice.odb`), never from a committed
+or earlier one, and `make` rebuilds that base exactly.
 
-The project's own scripts passed on the routed database of run 09: the
-partial-sum latency, the floorplan and scan target check, the clock report,
-the scan shift simulation through all eight chains (9,251 bits) and the
-four-state simulation after reset. Each is also seen to fail on its case in
-`tests/cases/`.
+Revision 1 is not signed off. Every check but `rtl` passes, including
+`equiv`, which proves the routed netlist against the synthesis of the patched
+RTL, the frozen check and the revision's gate-level bench. The `rtl` check
+fails with 44 register-port registers that differ and 1,419 focus and channel
+registers without a partner, none of which the one changed line of
+`rbf_trunc` reaches. It fails the same way for the unchanged base netlist
+against the revision's RTL, while the base RTL with the revision's design
+file passes, so it is listed in `signoff/pending` as a fault of the command.
+No own check stands in for it beyond the passing `equiv` and gate-level runs.
+
+Revision 2 is not signed off. Its first build failed the fanout limit at
+four start drivers that the ECO loaded, `equiv` and the gate-level bench on
+the STATUS read, and the frozen clock tree on the two new sinks, which the
+configuration now names under `except`. The second build passed `equiv` and
+the frozen check and failed only the fanout limit, at one reset buffer that
+both flags joined, among the 22 checks that had run when it was stopped. The third build, with that driver
+and the scan enables within the limit, has no complete sign-off run in
+`runs/`.
+
+Open items, each in `signoff/pending` or listed here:
+
+- Clock skew at the slow corner is 0.422 ns on sign-off's extracted wires,
+  over the plan's 0.300 ns (own clock report, key `clock_skew`). The earliest
+  registers are `psum_out[*]`, the latest the clock-gated channel register
+  banks. The balancing step judges the branches on placement estimates,
+  which read 0.253 ns. No attempt to close it was made in this build.
+- Release 1.0 is not marked, since items stay open.
+- The flow and the hand-off Liberty models use the kit's standard-cell
+  Liberty (revision 0.1.4), while sign-off times with an older copy
+  (revision 0.1.3); on the signed-off base the kit's Liberty reads hold
+  -0.015 ns at the fast corner where sign-off reads +0.020 ns
+  (`runs/10-hand-off-views.rst`).
+- The decks' density rules are not run.
+- Area to recover in a later revision: 4,861 tie cells, one for each tied pin
+  (about 30,900 um2 if shared by eight), and the blocked SRAM side gaps and
+  ends (0.21 mm2, 8% of the core).
+
+The project's own scripts on run 13 (partial-sum latency, floorplan and scan
+check, clock report at both corners on extracted wires, scan shift through
+every chain, four-state simulation after reset, and for the revisions the
+frozen compare) pass on all three databases except the skew item of the
+clock report, and each is seen to fail on its case in `tests/cases/`.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
 Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
 KLayout, Python 3, GNU make and the IHP SG13G2 kit in `$PDK_ROOT`. Only
-SIGNOFF PASS from `signoff run signoff/rbf_slice.toml` counts as signed off.
+SIGNOFF PASS from `signoff run` counts as signed off.
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs, side by side, `signoff run signoff/rbf_slice.toml --only
-lock,design,bench,coverage,mutants` and the flow at full size through global
+It runs three parts side by side: `signoff run signoff/rbf_slice.toml --only
+lock,design,bench,coverage,mutants`; the flow at full size through global
 placement and scan stitching (`make ci-place`, without the timing-driven and
 routability-driven modes of the placer), the flow's own audit of constraints,
-macros and supplies in both modes, the floorplan and scan target check
-(`scripts/check_floorplan.tcl`) with its two failing cases, and `signoff run
---early` on the placed database. It ends with a line of passed and failed
-parts.
+macros and supplies in both modes, the floorplan and scan target check with
+its failing cases, and `signoff run --early` on the placed database; and each
+revision's patched tree with `signoff run signoff/rbf_slice_<revision>.toml
+--only lock,design,bench`. It ends with a line of passed and failed parts.
 
 ## Building
 
 | command | what it does |
 |---|---|
 | `make place` | synthesis, scan replacement, floorplan, pins, power grid, global placement, chains, detailed placement in `build/flow/` |
-| `make report picture audit check-floorplan` | placed timing, layout picture, audit and floorplan check |
+| `make gds` | the base to GDS in `build/flow/final/` |
+| `make eco1`, `make eco2` | the revision's patched tree, its synthesis and its ECO stage on the base database of the same build, to GDS in `build/eco1/final/` or `build/eco2/final/` |
+| `make signoff` | the base and both revisions to GDS, `signoff` on each of the three configurations, and the project's own scripts on each |
+| `make views` | SPEF (sign-off's extraction, capacitance x 1.12 slow and x 0.88 fast) and Liberty for the slow and fast corners, SDC of `func` and `shift`, LEF, netlist and GDS of `$(BUILD)/final` in `$(BUILD)/views`, for `BUILD=build/flow`, `build/eco1` or `build/eco2` |
+| `make revision-tree REVISION=eco1` | the patched copy of `rtl/`, `tb/`, `model/` and generated cases in `build/eco1/tree/` |
 | `make ci` | the CI checks above |
-| `make signoff` | the whole flow to GDS, then `signoff` and the project's own scripts |
 
 `build/` is a work folder. It can be a link to a larger disk and is never
 committed.
@@ -102,11 +140,11 @@ committed.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `model/`, `tests/cases/` | testbench, bit-exact reference model, generated cases |
+| `rtl/` | SystemVerilog RTL, one module per file (frozen) |
+| `tb/`, `model/`, `tests/cases/` | testbench, bit-exact reference model, generated cases and the own checks' bad inputs |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/`, `scripts/`, `Makefile` | flow stages and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `eco/` | the two revisions as patches against `rtl/` |
+| `flow/`, `scripts/`, `Makefile` | flow stages, ECO stages (`flow/eco*.tcl`) and the project's own checks |
+| `signoff/` | sign-off configurations of the base and both revisions, locked limits and open items |
+| `eco/` | the two revisions as patches of RTL, bench and model, and their design files |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and the records of the runs that decided something |

@@ -17,3 +17,9 @@
 | 08-extracted-estimate, sign-off | 720ed6f, RTL 62861ac | GDS, signoff run (decks stopped) | met (figure not kept) | 0 | -0.085 (fast, SRAM inputs) | 0 | not judged | 830,817 | 42,673 |
 | 09-fast-corner-wires, global route | 44b8860, RTL 62861ac | global route | +0.13 | 0 | +0.09 (fast) | 0 | not run | not measured | not measured |
 | 09-fast-corner-wires, sign-off | 44b8860, RTL 62861ac | GDS, signoff run, SIGNOFF PASS | +1.238 | 0 | +0.020 (fast) | 0 | 0 markers | 834,809 | 42,920 |
+| 10-repeatability, detailed route again | 44b8860, RTL 62861ac | detailed route (3 threads) of run 09's global route | not timed | | | 0 | 0 router violations | | identical database to run 09 |
+| 11-revision-1, development | 3ab8740 on the base of run 09 | ECO stage, sign-off (stopped) | met | 0 | met | 0 | 8,615 Metal2 minimum-area faults (patches lost) | | 210 added |
+| 13-release-build, base | 1c929e4, RTL 62861ac | GDS, signoff run, SIGNOFF PASS | +1.237 | 0 | +0.020 (fast) | 0 | 0 markers | 834,809 | 42,920 |
+| 13-release-build, revision 1 | 1c929e4 | ECO stage, GDS, signoff run, SIGNOFF FAIL on rtl only | +1.243 | 0 | +0.022 (fast) | 0 | 0 markers | 837,302 | 43,130 (210 added, 0 moved) |
+| 13-release-build, revision 2, first | 1c929e4 | ECO stage, GDS, signoff run (stopped) | met | 0 | met | 0 | not run | | 29 added, 0 moved; fanout 9 at 4 pins, equiv and gatesim failed |
+| 13-release-build, revision 2, second | aacd09d | ECO stage, GDS, signoff run (stopped) | met | 0 | met | 0 | not run | | 30 added; fanout 9 at a reset buffer |
