@@ -5,11 +5,26 @@ rbf_slice,core_area_um2,2.54062e+06
 rbf_slice,die_area_um2,2.60628e+06
 rbf_slice,excepted_endpoints,5589
 rbf_slice,exceptions,14
-rbf_slice,hold_slack_ns,0.02032
+rbf_slice,hold_slack_ns,0.020341
 rbf_slice,max_delays_ns,48.333
 rbf_slice,period_ns,8.333
-rbf_slice,power_mw,72.3352
-rbf_slice,setup_slack_ns,1.2376
+rbf_slice,power_mw,72.3337
+rbf_slice,setup_slack_ns,1.23665
 rbf_slice,synth_cells,31178
 rbf_slice,timed_endpoints,32981
-rbf_slice,wire_length_um,2.43182e+06
+rbf_slice,wire_length_um,2.43157e+06
+rbf_slice_eco1,bench_clocks_per_sample,4
+rbf_slice_eco1,cell_area_um2,837302
+rbf_slice_eco1,core_area_um2,2.54062e+06
+rbf_slice_eco1,die_area_um2,2.60628e+06
+rbf_slice_eco1,eco_instances,210
+rbf_slice_eco1,excepted_endpoints,5589
+rbf_slice_eco1,exceptions,14
+rbf_slice_eco1,hold_slack_ns,0.021932
+rbf_slice_eco1,max_delays_ns,48.333
+rbf_slice_eco1,period_ns,8.333
+rbf_slice_eco1,power_mw,72.407
+rbf_slice_eco1,setup_slack_ns,1.24273
+rbf_slice_eco1,synth_cells,31428
+rbf_slice_eco1,timed_endpoints,32981
+rbf_slice_eco1,wire_length_um,2.43987e+06
