@@ -71,8 +71,8 @@ Sign-off
 --------
 
 In the build of record (run 13) ``signoff run signoff/rbf_slice_eco1.toml``
-passed 28 checks and failed ``rtl`` only, which is listed as a fault of the
-command (run 13 gives the four runs that separate it)::
+passed 28 checks and failed ``rtl`` only, whose cause is not found (run 13
+gives the four runs made to separate it)::
 
     SIGNOFF FAIL rbf_slice_eco1 (not signed off): 28 passed; failed: rtl
 

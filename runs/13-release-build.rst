@@ -29,11 +29,11 @@ GDS, revision 1 11 minutes and revision 2 32 minutes, two routing rounds.
      - 43,130
      - 210 added, 0 moved, 8,610 nets rerouted
    * - ``rbf_slice_eco2``
-     - not signed off (third build without a complete run)
-     -
-     -
-     -
-     - 29 added and 4 delay cells (third build)
+     - SIGNOFF PASS, 29 passed (third build, commit 800439e)
+     - +1.166
+     - +0.022
+     - 42,953
+     - 33 added, 0 moved, 8,360 nets rerouted
 
 Revision 2 failed five checks in this run (``electrical``, ``frozen``,
 ``equiv``, ``gatesim``, ``rtl``)::
@@ -56,7 +56,9 @@ and signed off by the command of the ``make signoff`` rule. That second build
 passed ``equiv`` and ``frozen`` and failed only the fanout limit, at the reset
 buffer that both flags joined (``place12465/X 9 (at most 8)``), and was
 stopped. The third build (commit 800439e) keeps the reset and the scan
-enables of the flags within the limit too.
+enables of the flags within the limit too, and gave SIGNOFF PASS::
+
+    SIGNOFF PASS rbf_slice_eco2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 The own checks stopped at the first failure of the base, the clock report's
 skew, because the recipe ran them without ``-k``. The recipe now keeps going
@@ -70,16 +72,20 @@ Revision 1's ``rtl`` check::
     note: 295 registers of the RTL have no partner: gen_channel[2].u_channel.u_regs.data[14], ...
 
 The revision's RTL differs from the base in one line of ``rbf_trunc``.
-Four runs of ``--only rtl`` separated the causes. The base netlist against
-the revision's RTL fails the same way (1,571 registers). The revision's
-netlist fails the same way against its RTL copied out of the build folder,
-and with the base synthesis as ``files.synth``. The base netlist and RTL,
-read through the revision's design file (its bench, model and cases), pass. The differing registers (the
+Four runs of ``--only rtl`` were made. The base netlist against the
+revision's RTL fails the same way (1,571 registers), which it must, since its
+``term1`` registers truncate. The revision's netlist fails the same way
+against its RTL copied out of the build folder, and with the base synthesis
+as ``files.synth``. The base netlist and RTL, read through the revision's
+design file (its bench, model and cases), pass. The differing registers (the
 register port and the access registers) and the unmatched ones (focus
-positions and rates, channel register banks) lie outside the changed
-line's fan-out, while ``equiv`` proves the routed netlist against the
-synthesis of the same RTL and the revision's bench passes on the netlist.
-The item is listed as a fault of the command.
+positions and rates, channel register banks) lie outside the changed line's
+fan-out, and ``points.txt`` names no register of the rounding path, while
+``equiv`` proves the routed netlist against the synthesis of the same RTL and
+the revision's bench passes on the netlist. Revision 2's first build, with a
+real fault in its read path, gave the same pattern of unrelated registers,
+and its third build passes ``rtl``, so the lists do not point at the cause.
+The item stays open with its cause not found.
 
 Repeatability
 -------------
@@ -117,9 +123,12 @@ reads the extracted SPEF of each configuration's sign-off::
     frozen: 0 differences
 
 Revision 1 reads a skew of 0.419 ns and an SRAM clock lead of 0.511 to 0.689
-ns at the slow corner. Every bad case in ``tests/cases/`` failed as it must,
-and ``latency_flag_loop.tcl`` passed alone. The own checks of revision 2's
-third build were not run in this record.
+ns at the slow corner, revision 2's third build 0.422 ns and 0.508 to 0.690
+ns, with its eco leaves at 7 sinks (limit 8), chain 3 at 961 flops and the
+scan shift at 9,249 bits. Every bad case in ``tests/cases/`` failed as it
+must, and ``latency_flag_loop.tcl`` passed alone.
+
+``make views`` wrote the views of all three from these databases.
 
 Not run: ``signoff run --release``, since items stay open, and the decks'
 density rules.

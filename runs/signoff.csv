@@ -28,3 +28,18 @@ rbf_slice_eco1,setup_slack_ns,1.24273
 rbf_slice_eco1,synth_cells,31428
 rbf_slice_eco1,timed_endpoints,32981
 rbf_slice_eco1,wire_length_um,2.43987e+06
+rbf_slice_eco2,bench_clocks_per_sample,4
+rbf_slice_eco2,cell_area_um2,835270
+rbf_slice_eco2,core_area_um2,2.54062e+06
+rbf_slice_eco2,die_area_um2,2.60628e+06
+rbf_slice_eco2,eco_instances,33
+rbf_slice_eco2,excepted_endpoints,5593
+rbf_slice_eco2,exceptions,14
+rbf_slice_eco2,hold_slack_ns,0.022328
+rbf_slice_eco2,max_delays_ns,48.333
+rbf_slice_eco2,period_ns,8.333
+rbf_slice_eco2,power_mw,72.369
+rbf_slice_eco2,setup_slack_ns,1.16551
+rbf_slice_eco2,synth_cells,31172
+rbf_slice_eco2,timed_endpoints,32993
+rbf_slice_eco2,wire_length_um,2.43782e+06

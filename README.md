@@ -27,23 +27,23 @@ Figures come from the build of run 13 (`runs/13-release-build.rst`), one
 
 | target (Requirements, Targets) | limit | base | revision 1 | revision 2 |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on `rtl` only, listed as a fault of the command | not signed off (see Status) |
-| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.237 ns (func), +3.525 ns (shift) | +1.243 ns, +3.565 ns | met in its first two builds |
-| hold, every mode and corner | slack at least 0 | +0.020 ns (fast) | +0.022 ns (fast) | met in its first two builds |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on `rtl` only (open, cause not found) | SIGNOFF PASS (third build, 29 passed) |
+| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.237 ns (func), +3.525 ns (shift) | +1.243 ns, +3.565 ns | +1.166 ns, +3.591 ns |
+| hold, every mode and corner | slack at least 0 | +0.020 ns (fast) | +0.022 ns (fast) | +0.022 ns (fast) |
 | throughput | at most 4.0 clocks per sample | 4.0 | 4.0 | 4.0 |
 | partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 4 | 4 |
-| size | about 31,000 cells | 31,178 at synthesis; 42,920 routed without fill (`runs/10-size.rst`) | 31,428 at synthesis; 43,130 routed | 29 cells added by the ECO, 4 delay cells for hold (second build: 26 and 4) |
+| size | about 31,000 cells | 31,178 at synthesis; 42,920 routed without fill (`runs/10-size.rst`) | 31,428 at synthesis; 43,130 routed | 31,172 at synthesis; 42,953 routed |
 | outline | 5:1, 46% at the start, fixed at RTL freeze (die 2,606,200 to 2,606,300 um2) | die 3,609.90 x 721.98 um (2,606,276 um2), 45.9% at the start | same outline | same outline |
-| ECO size | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 8,610 nets rerouted | second build: 30 added, 0 moved |
-| frozen SRAMs, pins, clock tree, grid | unchanged | | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) | held in the second build (sign-off `frozen`) |
-| equivalence to the changed RTL | proved | proved against the RTL | `equiv` proved against the patched synthesis; `rtl` fails (see Status) | `equiv` proved in the second build; `rtl` failed in the first as for revision 1 |
+| ECO size | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 8,610 nets rerouted | 33 added, 0 moved, 0 removed, 0 resized, 8,360 nets rerouted |
+| frozen SRAMs, pins, clock tree, grid | unchanged | | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) | held in the third build (sign-off `frozen`, `scripts/frozen_compare.tcl`) |
+| equivalence to the changed RTL | proved | proved against the RTL | `equiv` proved against the patched synthesis; `rtl` fails (see Status) | `equiv` and `rtl` proved |
 | signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | held | held |
-| static IR drop | 3% per rail, shared with the top | 0.048% (fed over every TopMetal1 strap) | 0.048% | not measured in a complete run |
-| routing, DRC, LVS, antennas | no violation, no marker | 0, 0 (density rules not run), LVS passed, 0 | 0, 0, passed, 0 | 0 routing violations in the ECO stage; decks not run |
-| slew, capacitance, fanout, port buffers | Liberty's limits | met | met | second build: one reset buffer at a fanout of 9, fixed in the third |
-| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.6%; 30 of 30, 18 of 20 control | 99.8%, 99.6%; 30 of 30, 18 of 20 | 16 of 16 bench runs (second build); 30 of 30, 18 of 20 control mutants on the revision's tree |
-| clock skew among registers, slow corner (plan) | 300 ps | 422 ps on sign-off's extracted SPEF, a miss (sign-off's own skew figure 390 ps) | 419 ps (miss) | not measured in a complete run |
-| SRAM clock lead, slow corner (plan) | about 0.7 ns | 0.506 to 0.694 ns (extracted) | 0.511 to 0.689 ns | not measured in a complete run |
+| static IR drop | 3% per rail, shared with the top | 0.048% (fed over every TopMetal1 strap) | 0.048% | 0.050% |
+| routing, DRC, LVS, antennas | no violation, no marker | 0, 0 (density rules not run), LVS passed, 0 | 0, 0, passed, 0 | 0, 0, passed, 0 |
+| slew, capacitance, fanout, port buffers | Liberty's limits | met | met | met |
+| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.6%; 30 of 30, 18 of 20 control | 99.8%, 99.6%; 30 of 30, 18 of 20 | 99.8%, 99.6%; 30 of 30, 18 of 20 |
+| clock skew among registers, slow corner (plan) | 300 ps | 422 ps on sign-off's extracted SPEF, a miss (sign-off's own skew figure 390 ps) | 419 ps (miss) | 422 ps (miss) |
+| SRAM clock lead, slow corner (plan) | about 0.7 ns | 0.506 to 0.694 ns (extracted) | 0.511 to 0.689 ns | 0.508 to 0.690 ns |
 | routing usage along the SRAM row | no overflow | 0 overflow; SRAM pin edge at 32% (Metal2) and 49% (Metal3) of global-route capacity, the band at 57% and 57% (`runs/10-routing-usage.rst`) | | |
 
 ## Status
@@ -64,21 +64,21 @@ or earlier one, and `make` rebuilds that base exactly.
 Revision 1 is not signed off. Every check but `rtl` passes, including
 `equiv`, which proves the routed netlist against the synthesis of the patched
 RTL, the frozen check and the revision's gate-level bench. The `rtl` check
-fails with 44 register-port registers that differ and 1,419 focus and channel
-registers without a partner, none of which the one changed line of
-`rbf_trunc` reaches. It fails the same way for the unchanged base netlist
-against the revision's RTL, while the base RTL with the revision's design
-file passes, so it is listed in `signoff/pending` as a fault of the command.
-No own check stands in for it beyond the passing `equiv` and gate-level runs.
+reports 1,463 registers that differ from the revision's RTL, in the register
+port and the access registers, and 295 RTL registers without a partner, none
+of them in the fan-out of the one changed line of `rbf_trunc`. Revision 2's
+first build, whose read path was wrong, showed the same pattern, and its
+third build passes `rtl`, so the check is not taken to be at fault. The cause
+is not found, and the item stands open in `signoff/pending`.
 
-Revision 2 is not signed off. Its first build failed the fanout limit at
-four start drivers that the ECO loaded, `equiv` and the gate-level bench on
-the STATUS read, and the frozen clock tree on the two new sinks, which the
-configuration now names under `except`. The second build passed `equiv` and
-the frozen check and failed only the fanout limit, at one reset buffer that
-both flags joined, among the 22 checks that had run when it was stopped. The third build, with that driver
-and the scan enables within the limit, has no complete sign-off run in
-`runs/`.
+Revision 2 is signed off. Its third build (commit 800439e, made by `make
+eco2` in the checkout of run 13 from that run's base database) gave SIGNOFF
+PASS with 33 cells added and none moved, and the project's own scripts pass
+on it but the skew item. Its first build had failed the fanout limit at four
+start drivers that the ECO loaded, `equiv` and the gate-level bench on the
+STATUS read, and the frozen clock tree on the two new sinks, which the
+configuration now names under `except`, and its second build the fanout
+limit at one reset buffer (`runs/12-revision-2.rst`).
 
 Open items, each in `signoff/pending` or listed here:
 

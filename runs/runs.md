@@ -23,3 +23,4 @@
 | 13-release-build, revision 1 | 1c929e4 | ECO stage, GDS, signoff run, SIGNOFF FAIL on rtl only | +1.243 | 0 | +0.022 (fast) | 0 | 0 markers | 837,302 | 43,130 (210 added, 0 moved) |
 | 13-release-build, revision 2, first | 1c929e4 | ECO stage, GDS, signoff run (stopped) | met | 0 | met | 0 | not run | | 29 added, 0 moved; fanout 9 at 4 pins, equiv and gatesim failed |
 | 13-release-build, revision 2, second | aacd09d | ECO stage, GDS, signoff run (stopped) | met | 0 | met | 0 | not run | | 30 added; fanout 9 at a reset buffer |
+| 13-release-build, revision 2, third | 800439e | ECO stage, GDS, signoff run, SIGNOFF PASS | +1.166 | 0 | +0.022 (fast) | 0 | 0 markers | 835,270 | 42,953 (33 added, 0 moved) |
