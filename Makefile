@@ -59,7 +59,7 @@ $(eval $(call stage,grid,$(BUILD)/pins/$(DESIGN).odb,,power grid))
 $(eval $(call stage,global_place,$(BUILD)/grid/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement))
 $(eval $(call stage,chains,$(BUILD)/global_place/$(DESIGN).odb,,scan replacement))
 $(eval $(call stage,place,$(BUILD)/chains/$(DESIGN).odb,flow/wire_rc.tcl $(CONSTRAINTS),routing layers|placement))
-$(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,flow/wire_rc.tcl flow/wire_rc_fast.tcl $(CONSTRAINTS),routing layers|placement|clock tree))
+$(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,flow/wire_rc.tcl flow/wire_rc_fast.tcl flow/clock_rc.tcl $(CONSTRAINTS),routing layers|placement|clock tree))
 $(eval $(call stage,global_route,$(BUILD)/cts/$(DESIGN).odb,flow/wire_rc.tcl flow/wire_rc_fast.tcl $(CONSTRAINTS),routing layers|placement|clock tree|routing))
 $(eval $(call stage,detail_route,$(BUILD)/global_route/$(DESIGN).odb,,routing layers|routing))
 

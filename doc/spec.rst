@@ -546,8 +546,17 @@ Clocking
 the logic region, with a skew goal of 300 ps among registers at the slow
 corner. The tree builder balances the branches behind the clock gates only
 coarsely, so buffers are put in front of each clock gate or leaf whose
-earliest register is more than 0.25 ns ahead of the latest. The SRAM clock
-pins are clocked about 0.7 ns ahead of the registers around them. Their inputs need 0.85 to 0.91 ns of hold at the slow corner, so
+earliest register is more than 0.17 ns ahead of the latest, and never so many
+that its latest register becomes the latest of all. A register on a trunk net
+is delayed at its own clock pin instead, since a buffer ahead of the trunk
+would delay the whole subtree below it. The tree is built and balanced on
+placement estimates in which clock wires carry 0.166 fF/um and 0.44 ohm/um at
+the slow corner, as the extraction of the routed block gives. The via cuts
+are left out of that resistance, because they sit at the pins and barely
+delay the clock. Even so, the extraction spreads the registers about 0.1 ns
+wider than the estimate, which sets the 0.17 ns. The SRAM clock
+pins are clocked about 0.7 ns ahead of the registers around them, each from a
+tree net within 500 um of its pin. Their inputs need 0.85 to 0.91 ns of hold at the slow corner, so
 the early clock meets hold without delay cells. Their read data arrive 6.4 to
 6.7 ns after the SRAM clock, which leaves 8.333 + 0.7 - 6.7 - 0.25 = 2.08 ns
 for wire, setup and variation before the capture register.

@@ -4,6 +4,7 @@ open_stage place
 read_flow_constraints
 source [file join $flow_dir wire_rc.tcl]
 source [file join $flow_dir wire_rc_fast.tcl]
+source [file join $flow_dir clock_rc.tcl]
 pad_eco_sites
 set_dont_use $dont_use
 
@@ -230,8 +231,10 @@ proc ungated {net} {
 # Each SRAM clock pin gets a buffer of its own, set beside an ungated tree net so that the
 # net sees one more input and its other sinks keep their arrival, and the buffer drives the
 # wire to the SRAM. The tap is the one whose arrival, plus the buffer and its wire, comes
-# nearest the target. That estimate starts at 0.15 ns and 0.3 ps/um and is corrected from
-# the measured arrival over four rounds, and each SRAM keeps the best tap it was measured on.
+# nearest the target, among the taps within reach of the SRAM's clock pin, since the estimate
+# is least sure of a long wire. That estimate starts at 0.15 ns and 0.3 ps/um and is
+# corrected from the measured arrival over four rounds, and each SRAM keeps the best tap it
+# was measured on.
 set taps {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [clock_sinks $net]] >= $clock_fanout_limit - 1 || ![ungated $net]} {
@@ -277,12 +280,18 @@ for {set round 0} {$round < 4} {incr round} {
         foreach tap $taps {
             lassign $tap net position time
             set distance [expr {(abs([lindex $position 0] - [$pin_box xMin]) + abs([lindex $position 1] - [$pin_box yMax])) / double($dbu)}]
+            if {$distance > $sram_tap_reach} {
+                continue
+            }
             set estimate [expr {$time + $offset + 0.0003 * $distance}]
             set error [expr {abs($estimate - ($register_arrival - $sram_clock_lead))}]
             if {$error < $pick_error} {
                 set pick_error $error
                 set pick [list $tap $estimate]
             }
+        }
+        if {$pick eq ""} {
+            error "cts: no tap within $sram_tap_reach um of [$buffer getName]"
         }
         hang $buffer [lindex $pick 0]
         lappend chosen $pick
@@ -312,6 +321,9 @@ foreach buffer $buffers entry $best {
 # them come up to 0.4 ns apart. Each clock gate, and each ungated leaf buffer, whose
 # earliest register is more than the window ahead of the latest gets buffers in front of
 # its clock input. The buffers are counted at 0.12 ns each and measured again each round.
+# A register on a trunk net, or on a leaf that also feeds an SRAM's clock buffer, is
+# delayed at its own clock pin, since a buffer ahead of the driver would delay the whole
+# subtree below it.
 proc balance_point {clock} {
     set leaf [[driver_of [$clock getNet]] getInst]
     set inst $leaf
@@ -329,7 +341,10 @@ proc balance_point {clock} {
         }
         set inst [$driver getInst]
     }
-    return [list $leaf A]
+    if {[is_leaf [$clock getNet]]} {
+        return [list $leaf A]
+    }
+    return [list [$clock getInst] CLK]
 }
 
 proc on_core_clock {net} {
@@ -382,21 +397,27 @@ set balance_master [[ord::get_db] findMaster $balance_buffer]
 set added 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set earliest {}
+    set spans {}
     set latest -1e9
     dict for {point clocks} $points {
         set times [lmap clock $clocks {clock_arrival $clock}]
-        dict set earliest $point [tcl::mathfunc::min {*}$times]
+        dict set spans $point [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
         set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
     }
     set floor [expr {$latest - $balance_window}]
     set round_added 0
-    dict for {point first} $earliest {
-        if {$first >= $floor} {
+
+    # A point is delayed only as far as its own latest register stays ahead of the latest
+    # one, since a leaf with far sinks would otherwise become the new latest and every other
+    # point would chase it.
+    dict for {point span} $spans {
+        lassign $span first last
+        set room [expr {int(floor(($latest - $last) / 0.12))}]
+        if {$first >= $floor || $room < 1} {
             continue
         }
         lassign $point inst pin_name
-        set count [expr {min($balance_chain, max(1, int(ceil(($floor + $balance_slack - $first) / 0.12))))}]
+        set count [expr {min($balance_chain, $room, max(1, int(ceil(($floor + $balance_slack - $first) / 0.12))))}]
         for {set index 0} {$index < $count} {incr index} {
             set input [$inst findITerm $pin_name]
             set feed [$input getNet]
@@ -414,7 +435,8 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
             incr round_added
         }
     }
-    puts [format "cts: balance round %d, latest register %.3f ns, %d buffers added" $round $latest $round_added]
+    set earliest [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex $span 0}]]
+    puts [format "cts: balance round %d, registers %.3f to %.3f ns, %d buffers added" $round $earliest $latest $round_added]
     if {$round_added == 0} {
         break
     }

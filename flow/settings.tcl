@@ -102,10 +102,13 @@ set clock_buffer_distance 100
 set eco_leaf_limit 6
 set eco_leaf_reach 150
 set sram_clock_lead 0.7
+# A tap up to 2 mm away gave the SRAM 0.26 ns more lead on the routed block than estimated.
+set sram_tap_reach 500
 set sram_clock_buffer sg13g2_buf_8
 set hold_margin 0.1
 set balance_buffer sg13g2_buf_2
-set balance_window 0.25
+# the extraction spreads the registers about 0.1 ns wider than the estimate
+set balance_window 0.17
 set balance_slack 0.05
 set balance_rounds 4
 set balance_chain 4

@@ -31,6 +31,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     if {$corner eq "fast"} {
         source [file join $flow_dir wire_rc_fast.tcl]
     }
+    source [file join $flow_dir clock_rc.tcl]
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
