@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -266,6 +266,27 @@ frozen-compare-bad:
 		grep '^FAIL' $$log | sed "s|^|$$case: |"; \
 	done
 
+# Sequential equivalence of a revision's routed netlist with its RTL in mode func, from
+# the reset state, for sign-off's rtl check on revision 1 (signoff/pending). The bad case
+# turns one gate of the change into its complement, which the proof must catch.
+EQUIV_REVISION ?= eco1
+EQUIV_DIR = build/$(EQUIV_REVISION)/rtl_equiv
+EQUIV_LIMIT = ulimit -v 12582912; TMPDIR=/tmp RTL_FILES="$(call revision_files,$(EQUIV_REVISION))"
+
+$(EQUIV_DIR)/$(DESIGN).v: build/$(EQUIV_REVISION)/final/$(DESIGN).odb scripts/rtl_equiv_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(OPENROAD) scripts/rtl_equiv_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -n 5 $(@D)/netlist.log; exit 1; }
+
+rtl-equiv: $(EQUIV_DIR)/$(DESIGN).v
+	$(EQUIV_LIMIT) NETLIST=$< WORK_DIR=$(EQUIV_DIR)/proof yosys -q -c scripts/rtl_equiv.tcl 2>&1 | tee $(EQUIV_DIR)/proof.log | grep '^rtl_equiv'
+	grep -q '^rtl_equiv: PASS' $(EQUIV_DIR)/proof.log
+
+rtl-equiv-bad: $(EQUIV_DIR)/$(DESIGN).v
+	sed -f tests/cases/rtl_equiv_xnor.sed $< > $(EQUIV_DIR)/bad.v
+	! cmp -s $< $(EQUIV_DIR)/bad.v || { echo "rtl-equiv-bad: the case changed nothing"; exit 1; }
+	$(EQUIV_LIMIT) NETLIST=$(EQUIV_DIR)/bad.v WORK_DIR=$(EQUIV_DIR)/bad yosys -q -c scripts/rtl_equiv.tcl 2>&1 | tee $(EQUIV_DIR)/bad.log | grep '^rtl_equiv' || true
+	grep -q '^rtl_equiv: FAIL' $(EQUIV_DIR)/bad.log || { echo "rtl-equiv-bad: the proof did not fail on the altered gate"; exit 1; }
+
 # Hand-off views of a routed database that is already built: SPEF and Liberty for each
 # corner, one session each, then the SDC of each mode, LEF, netlist and GDS. It runs no
 # stage, so that a revision's database is taken as it is.
@@ -313,6 +334,7 @@ signoff: gds $(REVISIONS)
 			CLOCK_SPEF_DIR=build/signoff/$$revision/parasitics $(OWN_CHECKS) \
 			frozen-compare START=$(BASE)/final/$(DESIGN).odb FINAL=build/$$revision/final/$(DESIGN).odb || status=1; \
 	done; \
+	$(MAKE) -k -j2 EQUIV_REVISION=eco1 rtl-equiv rtl-equiv-bad || status=1; \
 	exit $$status
 
 early:

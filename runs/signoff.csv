@@ -1,45 +1,45 @@
 name,figure,value
 rbf_slice,bench_clocks_per_sample,4
-rbf_slice,cell_area_um2,834809
+rbf_slice,cell_area_um2,832523
 rbf_slice,core_area_um2,2.54062e+06
 rbf_slice,die_area_um2,2.60628e+06
-rbf_slice,excepted_endpoints,5589
+rbf_slice,excepted_endpoints,5587
 rbf_slice,exceptions,14
-rbf_slice,hold_slack_ns,0.020341
+rbf_slice,hold_slack_ns,0.049762
 rbf_slice,max_delays_ns,48.333
 rbf_slice,period_ns,8.333
-rbf_slice,power_mw,72.3337
-rbf_slice,setup_slack_ns,1.23665
+rbf_slice,power_mw,72.0652
+rbf_slice,setup_slack_ns,1.43263
 rbf_slice,synth_cells,31178
-rbf_slice,timed_endpoints,32981
-rbf_slice,wire_length_um,2.43157e+06
+rbf_slice,timed_endpoints,32980
+rbf_slice,wire_length_um,2.42714e+06
 rbf_slice_eco1,bench_clocks_per_sample,4
-rbf_slice_eco1,cell_area_um2,837302
+rbf_slice_eco1,cell_area_um2,835016
 rbf_slice_eco1,core_area_um2,2.54062e+06
 rbf_slice_eco1,die_area_um2,2.60628e+06
 rbf_slice_eco1,eco_instances,210
-rbf_slice_eco1,excepted_endpoints,5589
+rbf_slice_eco1,excepted_endpoints,5587
 rbf_slice_eco1,exceptions,14
-rbf_slice_eco1,hold_slack_ns,0.021932
+rbf_slice_eco1,hold_slack_ns,0.04834
 rbf_slice_eco1,max_delays_ns,48.333
 rbf_slice_eco1,period_ns,8.333
-rbf_slice_eco1,power_mw,72.407
-rbf_slice_eco1,setup_slack_ns,1.24273
+rbf_slice_eco1,power_mw,72.1326
+rbf_slice_eco1,setup_slack_ns,1.4312
 rbf_slice_eco1,synth_cells,31428
-rbf_slice_eco1,timed_endpoints,32981
-rbf_slice_eco1,wire_length_um,2.43987e+06
+rbf_slice_eco1,timed_endpoints,32980
+rbf_slice_eco1,wire_length_um,2.43593e+06
 rbf_slice_eco2,bench_clocks_per_sample,4
-rbf_slice_eco2,cell_area_um2,835270
+rbf_slice_eco2,cell_area_um2,832926
 rbf_slice_eco2,core_area_um2,2.54062e+06
 rbf_slice_eco2,die_area_um2,2.60628e+06
-rbf_slice_eco2,eco_instances,33
-rbf_slice_eco2,excepted_endpoints,5593
+rbf_slice_eco2,eco_instances,29
+rbf_slice_eco2,excepted_endpoints,5591
 rbf_slice_eco2,exceptions,14
-rbf_slice_eco2,hold_slack_ns,0.022328
+rbf_slice_eco2,hold_slack_ns,0.053032
 rbf_slice_eco2,max_delays_ns,48.333
 rbf_slice_eco2,period_ns,8.333
-rbf_slice_eco2,power_mw,72.369
-rbf_slice_eco2,setup_slack_ns,1.16551
+rbf_slice_eco2,power_mw,72.0857
+rbf_slice_eco2,setup_slack_ns,0.990114
 rbf_slice_eco2,synth_cells,31172
-rbf_slice_eco2,timed_endpoints,32993
-rbf_slice_eco2,wire_length_um,2.43782e+06
+rbf_slice_eco2,timed_endpoints,32992
+rbf_slice_eco2,wire_length_um,2.4334e+06

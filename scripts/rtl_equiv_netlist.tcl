@@ -1,0 +1,2 @@
+read_db $::env(DATABASE)
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp} $::env(NETLIST)

@@ -14,7 +14,7 @@ revision 2 adds sticky overflow flags on the outgoing partial sums.
 
 ![routed slice](doc/layout.png)
 
-The picture shows the routed base of the release build (run 13, die 3,609.90
+The picture shows the routed base of the build of record (run 15, die 3,609.90
 x 721.98 um): the SRAM row along the south edge with the Metal5 straps over
 it, the gaps between the SRAMs under placement blockages (orange), the
 partial-sum band across the middle and the register-port logic in the centre
@@ -22,87 +22,75 @@ gap. The revisions look the same at this scale.
 
 ## Targets and results
 
-Figures come from the build of run 13 (`runs/13-release-build.rst`), one
-`make signoff` of a clean checkout, unless another run is named.
+Figures come from the build of run 15 (`runs/15-release-build.rst`), one
+`make signoff` of a clean checkout of commit 3ea09f1, unless another run is named.
 
 | target (Requirements, Targets) | limit | base | revision 1 | revision 2 |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on `rtl` only (open, cause not found) | SIGNOFF PASS (third build, 29 passed) |
-| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.237 ns (func), +3.525 ns (shift) | +1.243 ns, +3.565 ns | +1.166 ns, +3.591 ns |
-| hold, every mode and corner | slack at least 0 | +0.020 ns (fast) | +0.022 ns (fast) | +0.022 ns (fast) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF OPEN, 28 passed, `rtl` open as a fault of the command | SIGNOFF PASS (29 passed) |
+| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.433 ns | +1.431 ns | +0.990 ns |
+| hold, every mode and corner | slack at least 0 | +0.050 ns (fast) | +0.048 ns (fast) | +0.053 ns (fast) |
 | throughput | at most 4.0 clocks per sample | 4.0 | 4.0 | 4.0 |
 | partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 4 | 4 |
 | size | about 31,000 cells | 31,178 at synthesis; 42,920 routed without fill (`runs/10-size.rst`) | 31,428 at synthesis; 43,130 routed | 31,172 at synthesis; 42,953 routed |
 | outline | 5:1, 46% at the start, fixed at RTL freeze (die 2,606,200 to 2,606,300 um2) | die 3,609.90 x 721.98 um (2,606,276 um2), 45.9% at the start | same outline | same outline |
-| ECO size | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 8,610 nets rerouted | 33 added, 0 moved, 0 removed, 0 resized, 8,360 nets rerouted |
-| frozen SRAMs, pins, clock tree, grid | unchanged | | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) | held in the third build (sign-off `frozen`, `scripts/frozen_compare.tcl`) |
-| equivalence to the changed RTL | proved | proved against the RTL | `equiv` proved against the patched synthesis; `rtl` fails (see Status) | `equiv` and `rtl` proved |
+| ECO size | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 8,726 nets rerouted | 29 added, 0 moved, 0 removed, 0 resized, 8,298 nets rerouted |
+| frozen SRAMs, pins, clock tree, grid | unchanged | | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) |
+| equivalence to the changed RTL | proved | proved against the RTL | `equiv` proved against the patched synthesis; `rtl` open; own sequential proof (`make rtl-equiv`) equivalent on run 13's netlist (see Status) | `equiv` and `rtl` proved |
 | signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | held | held |
 | static IR drop | 3% per rail, shared with the top | 0.048% (fed over every TopMetal1 strap) | 0.048% | 0.050% |
 | routing, DRC, LVS, antennas | no violation, no marker | 0, 0 (density rules not run), LVS passed, 0 | 0, 0, passed, 0 | 0, 0, passed, 0 |
 | slew, capacitance, fanout, port buffers | Liberty's limits | met | met | met |
 | bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.6%; 30 of 30, 18 of 20 control | 99.8%, 99.6%; 30 of 30, 18 of 20 | 99.8%, 99.6%; 30 of 30, 18 of 20 |
-| clock skew among registers, slow corner (plan) | 300 ps | 422 ps on sign-off's extracted SPEF, a miss (sign-off's own skew figure 390 ps) | 419 ps (miss) | 422 ps (miss) |
-| SRAM clock lead, slow corner (plan) | about 0.7 ns | 0.506 to 0.694 ns (extracted) | 0.511 to 0.689 ns | 0.508 to 0.690 ns |
+| clock skew among registers, slow corner (plan) | 300 ps | 267 ps on sign-off's extracted SPEF (`runs/14-clock-skew.rst`) | 271 ps | 266 ps |
+| SRAM clock lead, slow corner (plan) | about 0.7 ns | 0.684 to 0.829 ns (extracted) | 0.684 to 0.833 ns | 0.681 to 0.829 ns |
 | routing usage along the SRAM row | no overflow | 0 overflow; SRAM pin edge at 32% (Metal2) and 49% (Metal3) of global-route capacity, the band at 57% and 57% (`runs/10-routing-usage.rst`) | | |
 
 ## Status
 
-The base is signed off. In run 13, one `make signoff` of a clean checkout
-rebuilt it from the RTL to GDS, and `signoff run signoff/rbf_slice.toml` gave
-SIGNOFF PASS (28 passed; the lock had nothing to compare in that checkout,
-and `signoff lock` in the project passes). A second clean checkout built the
-same commit again to byte-identical databases at every stage
-(`runs/13-release-build.rst`), after the chain stage was made to delete its
-tie cells in name order (`runs/10-repeatability.rst`).
+The base and revision 2 are signed off. In run 15, one `make signoff` of a
+clean checkout of commit 3ea09f1 rebuilt the base from the RTL to GDS and both
+revisions from that base, and `signoff run` gave SIGNOFF PASS on
+`signoff/rbf_slice.toml` and `signoff/rbf_slice_eco2.toml`. The project's own
+scripts (partial-sum latency, floorplan and scan check, clock report at both
+corners on extracted wires, scan shift through every chain, four-state
+simulation after reset, and for the revisions the frozen compare) pass on all
+three databases, and each fails on its case in `tests/cases/`.
 
-Netlist freeze is declared on the base of run 13: RTL of commit 62861ac, flow
-of commit 1c929e4. The revisions start from the base database that the same
-`make` run builds (`build/flow/final/rbf_slice.odb`), never from a committed
-or earlier one, and `make` rebuilds that base exactly.
+Netlist freeze was declared on the base of run 13 (RTL of commit 62861ac).
+After it, the clock tree stage was changed to meet the skew goal
+(`runs/14-clock-skew.rst`): the clock wires of the placement estimate now
+carry the extracted values, registers on trunk nets are delayed at their own
+pins, and SRAM clocks are tapped within 500 um. The synthesis netlist and the
+placement are unchanged, and the revisions start from the base database that
+the same `make` run builds.
 
 Revision 1 is not signed off. Every check but `rtl` passes, including
-`equiv`, which proves the routed netlist against the synthesis of the patched
-RTL, the frozen check and the revision's gate-level bench. The `rtl` check
-reports 1,463 registers that differ from the revision's RTL, in the register
-port and the access registers, and 295 RTL registers without a partner, none
-of them in the fan-out of the one changed line of `rbf_trunc`. Revision 2's
-first build, whose read path was wrong, showed the same pattern, and its
-third build passes `rtl`, so the check is not taken to be at fault. The cause
-is not found, and the item stands open in `signoff/pending`.
-
-Revision 2 is signed off. Its third build (commit 800439e, made by `make
-eco2` in the checkout of run 13 from that run's base database) gave SIGNOFF
-PASS with 33 cells added and none moved, and the project's own scripts pass
-on it but the skew item. Its first build had failed the fanout limit at four
-start drivers that the ECO loaded, `equiv` and the gate-level bench on the
-STATUS read, and the frozen clock tree on the two new sinks, which the
-configuration now names under `except`, and its second build the fanout
-limit at one reset buffer (`runs/12-revision-2.rst`).
+`equiv` against the synthesis of the patched RTL, the frozen check and the
+revision's gate-level bench. The `rtl` check reports 1,463 registers that
+differ from the revision's RTL, none in the fan-out of the one changed line,
+and writes no counterexample. The project's own sequential equivalence proof
+(`make rtl-equiv`, `scripts/rtl_equiv.tcl`) found run 13's revision 1 netlist
+equivalent to its RTL from the reset state, and fails on the netlist with one
+gate of the change inverted. The item stands in `signoff/pending` as a fault of
+the command. The proof did not decide revision 1's RTL against the base
+netlist within its 20 minutes, and it was not completed on run 15's revision 1
+before this record was written.
 
 Open items, each in `signoff/pending` or listed here:
 
-- Clock skew at the slow corner is 0.422 ns on sign-off's extracted wires,
-  over the plan's 0.300 ns (own clock report, key `clock_skew`). The earliest
-  registers are `psum_out[*]`, the latest the clock-gated channel register
-  banks. The balancing step judges the branches on placement estimates,
-  which read 0.253 ns. No attempt to close it was made in this build.
-- Release 1.0 is not marked, since items stay open.
+- `rbf_slice_eco1:rtl`, above.
+- Release 1.0 is not marked: `signoff run --release` was not run on any
+  configuration, and revision 1 is not signed off.
 - The flow and the hand-off Liberty models use the kit's standard-cell
   Liberty (revision 0.1.4), while sign-off times with an older copy
-  (revision 0.1.3); on the signed-off base the kit's Liberty reads hold
-  -0.015 ns at the fast corner where sign-off reads +0.020 ns
-  (`runs/10-hand-off-views.rst`).
+  (revision 0.1.3); fast-corner hold reads about 0.035 ns worse with the
+  kit's Liberty (`runs/10-hand-off-views.rst`).
 - The decks' density rules are not run.
 - Area to recover in a later revision: 4,861 tie cells, one for each tied pin
   (about 30,900 um2 if shared by eight), and the blocked SRAM side gaps and
   ends (0.21 mm2, 8% of the core).
-
-The project's own scripts on run 13 (partial-sum latency, floorplan and scan
-check, clock report at both corners on extracted wires, scan shift through
-every chain, four-state simulation after reset, and for the revisions the
-frozen compare) pass on all three databases except the skew item of the
-clock report, and each is seen to fail on its case in `tests/cases/`.
+- The hand-off views were written for run 13's databases, not yet for run 15's.
 
 ## Tools
 

@@ -24,3 +24,7 @@
 | 13-release-build, revision 2, first | 1c929e4 | ECO stage, GDS, signoff run (stopped) | met | 0 | met | 0 | not run | | 29 added, 0 moved; fanout 9 at 4 pins, equiv and gatesim failed |
 | 13-release-build, revision 2, second | aacd09d | ECO stage, GDS, signoff run (stopped) | met | 0 | met | 0 | not run | | 30 added; fanout 9 at a reset buffer |
 | 13-release-build, revision 2, third | 800439e | ECO stage, GDS, signoff run, SIGNOFF PASS | +1.166 | 0 | +0.022 (fast) | 0 | 0 markers | 835,270 | 42,953 (33 added, 0 moved) |
+| 14-clock-skew, builds a to d | 3ea09f1 and earlier working copies | GDS, own extraction and clock report | +1.30 to +1.49 | 0 | +0.01 to +0.04 (fast, kit Liberty) | 0 | not run | not measured | skew 0.374, 0.297, 0.264, 0.267 ns |
+| 15-release-build, base | 3ea09f1, RTL 62861ac | GDS, signoff run, SIGNOFF PASS | +1.433 | 0 | +0.050 (fast) | 0 | 0 markers | 832,523 | 29,856 without buffers and ties |
+| 15-release-build, revision 1 | 3ea09f1 | ECO stage, GDS, signoff run, SIGNOFF OPEN (rtl) | +1.431 | 0 | +0.048 (fast) | 0 | 0 markers | 835,016 | 210 added, 0 moved |
+| 15-release-build, revision 2 | 3ea09f1 | ECO stage, GDS, signoff run, SIGNOFF PASS | +0.990 | 0 | +0.053 (fast) | 0 | 0 markers | 832,926 | 29 added, 0 moved |
