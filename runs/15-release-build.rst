@@ -104,8 +104,11 @@ contents. The last pair should fail and does not within the time limit: the
 rounding difference needs a nonzero weight written through the register port
 before a line starts, deeper than the search reached. The ``rtl`` item is
 listed as a fault of the command in ``signoff/pending``, with this proof
-standing in. The result of ``make rtl-equiv`` on this run's revision 1 is
-given in the README.
+standing in. On this run's revision 1, run after the build with the committed
+targets, ``make rtl-equiv`` gave::
+
+    rtl_equiv: PASS build/eco1/rtl_equiv/rbf_slice.v (23088 latches, 160742 and nodes, 566 s)
+    rtl_equiv: FAIL build/eco1/rtl_equiv/bad.v, counterexample at step 20 (23088 latches, 160742 and nodes, 605 s)
 
 Not run
 -------

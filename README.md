@@ -36,7 +36,7 @@ Figures come from the build of run 15 (`runs/15-release-build.rst`), one
 | outline | 5:1, 46% at the start, fixed at RTL freeze (die 2,606,200 to 2,606,300 um2) | die 3,609.90 x 721.98 um (2,606,276 um2), 45.9% at the start | same outline | same outline |
 | ECO size | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 8,726 nets rerouted | 29 added, 0 moved, 0 removed, 0 resized, 8,298 nets rerouted |
 | frozen SRAMs, pins, clock tree, grid | unchanged | | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) |
-| equivalence to the changed RTL | proved | proved against the RTL | `equiv` proved against the patched synthesis; `rtl` open; own sequential proof (`make rtl-equiv`) equivalent on run 13's netlist (see Status) | `equiv` and `rtl` proved |
+| equivalence to the changed RTL | proved | proved against the RTL | `equiv` proved against the patched synthesis; `rtl` open; own sequential proof (`make rtl-equiv`) equivalent (see Status) | `equiv` and `rtl` proved |
 | signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | held | held |
 | static IR drop | 3% per rail, shared with the top | 0.048% (fed over every TopMetal1 strap) | 0.048% | 0.050% |
 | routing, DRC, LVS, antennas | no violation, no marker | 0, 0 (density rules not run), LVS passed, 0 | 0, 0, passed, 0 | 0, 0, passed, 0 |
@@ -71,11 +71,11 @@ revision's gate-level bench. The `rtl` check reports 1,463 registers that
 differ from the revision's RTL, none in the fan-out of the one changed line,
 and writes no counterexample. The project's own sequential equivalence proof
 (`make rtl-equiv`, `scripts/rtl_equiv.tcl`) found run 13's revision 1 netlist
-equivalent to its RTL from the reset state, and fails on the netlist with one
-gate of the change inverted. The item stands in `signoff/pending` as a fault of
-the command. The proof did not decide revision 1's RTL against the base
-netlist within its 20 minutes, and it was not completed on run 15's revision 1
-before this record was written.
+and run 15's revision 1 netlist equivalent to its RTL from the reset state
+(566 s), and fails on the netlist with one gate of the change inverted
+(`make rtl-equiv-bad`, counterexample at step 20). The item stands in
+`signoff/pending` as a fault of the command. The proof did not decide revision
+1's RTL against the base netlist within its 20 minutes.
 
 Open items, each in `signoff/pending` or listed here:
 
