@@ -28,6 +28,7 @@ Figures come from the build of run 15 (`runs/15-release-build.rst`), one
 | target (Requirements, Targets) | limit | base | revision 1 | revision 2 |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF OPEN, 28 passed, `rtl` open as a fault of the command | SIGNOFF PASS (29 passed) |
+| release run (`signoff run --release`, run 16) | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF FAIL, `rtl` only (30 passed) | SIGNOFF PASS (31 passed) |
 | setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.433 ns | +1.431 ns | +0.990 ns |
 | hold, every mode and corner | slack at least 0 | +0.050 ns (fast) | +0.048 ns (fast) | +0.053 ns (fast) |
 | throughput | at most 4.0 clocks per sample | 4.0 | 4.0 | 4.0 |
@@ -48,14 +49,19 @@ Figures come from the build of run 15 (`runs/15-release-build.rst`), one
 
 ## Status
 
-The base and revision 2 are signed off. In run 15, one `make signoff` of a
-clean checkout of commit 3ea09f1 rebuilt the base from the RTL to GDS and both
-revisions from that base, and `signoff run` gave SIGNOFF PASS on
-`signoff/rbf_slice.toml` and `signoff/rbf_slice_eco2.toml`. The project's own
-scripts (partial-sum latency, floorplan and scan check, clock report at both
-corners on extracted wires, scan shift through every chain, four-state
-simulation after reset, and for the revisions the frozen compare) pass on all
-three databases, and each fails on its case in `tests/cases/`.
+Release 1.0 is the build of run 15: one `make signoff` of a clean checkout of
+commit 3ea09f1 rebuilt the base from the RTL to GDS and both revisions from
+that base, and `signoff run` gave SIGNOFF PASS on `signoff/rbf_slice.toml`
+and `signoff/rbf_slice_eco2.toml`. On the same databases, `signoff run
+--release` gave SIGNOFF PASS on the base (30 passed) and on revision 2 (31
+passed), and `make views` wrote the hand-off views of all three
+(`runs/16-release-runs.rst`). The base and revision 2 are signed off.
+Revision 1 is delivered from the same build but is not signed off (below).
+The project's own scripts (partial-sum latency, floorplan and scan check,
+clock report at both corners on extracted wires, scan shift through every
+chain, four-state simulation after reset, and for the revisions the frozen
+compare) pass on all three databases, and each fails on its case in
+`tests/cases/`.
 
 Netlist freeze was declared on the base of run 13 (RTL of commit 62861ac).
 After it, the clock tree stage was changed to meet the skew goal
@@ -67,21 +73,25 @@ the same `make` run builds.
 
 Revision 1 is not signed off. Every check but `rtl` passes, including
 `equiv` against the synthesis of the patched RTL, the frozen check and the
-revision's gate-level bench. The `rtl` check reports 1,463 registers that
-differ from the revision's RTL, none in the fan-out of the one changed line,
-and writes no counterexample. The project's own sequential equivalence proof
-(`make rtl-equiv`, `scripts/rtl_equiv.tcl`) found run 13's revision 1 netlist
-and run 15's revision 1 netlist equivalent to its RTL from the reset state
-(566 s), and fails on the netlist with one gate of the change inverted
-(`make rtl-equiv-bad`, counterexample at step 20). The item stands in
-`signoff/pending` as a fault of the command. The proof did not decide revision
+revision's gate-level bench; its release run gives SIGNOFF FAIL with 30
+passed and `rtl` failed, since a release accepts no open item. The `rtl`
+check reports 1,463 registers that differ from the revision's RTL, none in the
+fan-out of the one changed line, and writes no counterexample. Its verdict
+follows the draw of sampled points: revision 1 passes it under `--seed` 3 to
+6, and the signed-off base fails it in the same way, with the same 1,463
+registers, under `--seed` 1 to 3 (`runs/16-release-runs.rst`). The item
+stands in `signoff/pending` as a fault of the command. In its place stands the
+project's own sequential equivalence proof (`make rtl-equiv`,
+`scripts/rtl_equiv.tcl`), which found run 13's and run 15's revision 1
+netlists equivalent to their RTL from the reset state (566 s on run 15), and
+fails on the netlist with one gate of the change inverted (`make
+rtl-equiv-bad`, counterexample at step 20). The proof did not decide revision
 1's RTL against the base netlist within its 20 minutes.
 
 Open items, each in `signoff/pending` or listed here:
 
 - `rbf_slice_eco1:rtl`, above.
-- Release 1.0 is not marked: `signoff run --release` was not run on any
-  configuration, and revision 1 is not signed off.
+- Revision 1 is released unsigned: its release run fails on that item only.
 - The flow and the hand-off Liberty models use the kit's standard-cell
   Liberty (revision 0.1.4), while sign-off times with an older copy
   (revision 0.1.3); fast-corner hold reads about 0.035 ns worse with the
@@ -90,7 +100,8 @@ Open items, each in `signoff/pending` or listed here:
 - Area to recover in a later revision: 4,861 tie cells, one for each tied pin
   (about 30,900 um2 if shared by eight), and the blocked SRAM side gaps and
   ends (0.21 mm2, 8% of the core).
-- The hand-off views were written for run 13's databases, not yet for run 15's.
+- The release runs leave out the kit's extra DRC rules (a release of over
+  10,000 cells); run 15's sign-off runs ran them and passed.
 
 ## Tools
 
