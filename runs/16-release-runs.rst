@@ -150,9 +150,52 @@ Revision 2's slow setup in its view session is 0.27 ns below sign-off's
 the same 239 pins, and their text from the first pin to the end is identical
 (compared with ``diff``).
 
+Density
+-------
+
+The kit's density rules were run once on the base of run 15, by sign-off's
+``drc`` check alone from a scratch copy of ``signoff/rbf_slice.toml`` with
+``density = true`` and without the extra rules (579 s). The main rules passed;
+the seven global minimum density rules failed, since the block draws no fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - minimum
+   * - Activ
+     - 31.61%
+     - 35%
+   * - Metal1
+     - 24.99%
+     - 35%
+   * - Metal2
+     - 12.23%
+     - 35%
+   * - Metal3
+     - 16.44%
+     - 35%
+   * - Metal4
+     - 11.89%
+     - 35%
+   * - Metal5
+     - 9.60%
+     - 35%
+   * - TopMetal1
+     - 26.32%
+     - 25% (met)
+   * - TopMetal2
+     - 0%
+     - 25%
+
+GatPoly read 22.66% against its minimum of 15%. The SRAMs are black boxes in
+this check, so their shapes are not counted. TopMetal2 belongs to the chip
+top. Fill was not drawn, and the density rules are not in the configurations.
+
 Not run
 -------
 
 The base and revision 2 under seeds 5 and 6, and revision 2 under seeds 1, 3
-and 4. Density rules and the kit's extra DRC rules at the release (the
-sign-off runs of run 15 ran the extra rules and passed).
+and 4. The density rules on the revisions. The kit's extra DRC rules at the
+release (the sign-off runs of run 15 ran them and passed).

@@ -96,7 +96,12 @@ Open items, each in `signoff/pending` or listed here:
   Liberty (revision 0.1.4), while sign-off times with an older copy
   (revision 0.1.3); fast-corner hold reads about 0.035 ns worse with the
   kit's Liberty (`runs/10-hand-off-views.rst`).
-- The decks' density rules are not run.
+- The block draws no density fill. The kit's density rules, run once on the
+  base of run 15 (`runs/16-release-runs.rst`), find the global minimum of
+  Activ (31.6% of 35%), Metal1 to Metal5 (25.0%, 12.2%, 16.4%, 11.9%, 9.6% of
+  35%) and TopMetal2 (0%, which belongs to the top) not reached; the SRAMs
+  are black boxes there and their own shapes are not counted. Sign-off's drc
+  does not run these rules unless asked.
 - Area to recover in a later revision: 4,861 tie cells, one for each tied pin
   (about 30,900 um2 if shared by eight), and the blocked SRAM side gaps and
   ends (0.21 mm2, 8% of the core).
