@@ -23,12 +23,14 @@ gap. The revisions look the same at this scale.
 ## Targets and results
 
 Figures come from the build of run 15 (`runs/15-release-build.rst`), one
-`make signoff` of a clean checkout of commit 3ea09f1, unless another run is named.
+`make signoff` of a clean checkout of commit 3ea09f1, unless another run is
+named. Run 17 (commit d960ccf) rebuilt the same databases byte for byte and
+gave the same figures.
 
 | target (Requirements, Targets) | limit | base | revision 1 | revision 2 |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF OPEN, 28 passed, `rtl` open as a fault of the command | SIGNOFF PASS (29 passed) |
-| release run (`signoff run --release`, run 16) | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF FAIL, `rtl` only (30 passed) | SIGNOFF PASS (31 passed) |
+| release run (`signoff run --release`, runs 16 and 17) | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF FAIL, `rtl` only (30 passed) | SIGNOFF PASS (31 passed) |
 | setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.433 ns | +1.431 ns | +0.990 ns |
 | hold, every mode and corner | slack at least 0 | +0.050 ns (fast) | +0.048 ns (fast) | +0.053 ns (fast) |
 | throughput | at most 4.0 clocks per sample | 4.0 | 4.0 | 4.0 |
@@ -49,13 +51,15 @@ Figures come from the build of run 15 (`runs/15-release-build.rst`), one
 
 ## Status
 
-Release 1.0 is the build of run 15: one `make signoff` of a clean checkout of
-commit 3ea09f1 rebuilt the base from the RTL to GDS and both revisions from
-that base, and `signoff run` gave SIGNOFF PASS on `signoff/rbf_slice.toml`
-and `signoff/rbf_slice_eco2.toml`. On the same databases, `signoff run
---release` gave SIGNOFF PASS on the base (30 passed) and on revision 2 (31
-passed), and `make views` wrote the hand-off views of all three
-(`runs/16-release-runs.rst`). The base and revision 2 are signed off.
+Release 1.0 is the build of run 17 (`runs/17-release-build.rst`): one `make
+signoff` of a clean checkout of commit d960ccf rebuilt the base from the RTL
+to GDS and both revisions from that base, `signoff run` gave SIGNOFF PASS on
+`signoff/rbf_slice.toml` and `signoff/rbf_slice_eco2.toml`, and `signoff run
+--release` on the same databases gave SIGNOFF PASS on the base (30 passed)
+and on revision 2 (31 passed). Its databases are byte for byte those of run
+15 (commit 3ea09f1), on which the release runs gave the same verdicts and
+`make views` wrote the hand-off views of all three (`runs/16-release-runs.rst`).
+The base and revision 2 are signed off.
 Revision 1 is delivered from the same build but is not signed off (below).
 The project's own scripts (partial-sum latency, floorplan and scan check,
 clock report at both corners on extracted wires, scan shift through every

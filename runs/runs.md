@@ -31,3 +31,6 @@
 | 16-release-runs, base | databases of run 15 | signoff run --release, SIGNOFF PASS (30 passed); make views | +1.433 | 0 | +0.050 (fast) | 0 | 0 markers (extra rules left out) | 832,523 | as run 15 |
 | 16-release-runs, revision 1 | databases of run 15 | signoff run --release, SIGNOFF FAIL (rtl only); rtl under seven draws; make views | +1.431 | 0 | +0.048 (fast) | 0 | 0 markers (extra rules left out) | 835,016 | 210 added, 0 moved |
 | 16-release-runs, revision 2 | databases of run 15 | signoff run --release, SIGNOFF PASS (31 passed); make views | +0.990 | 0 | +0.053 (fast) | 0 | 0 markers (extra rules left out) | 832,926 | 29 added, 0 moved |
+| 17-release-build, base | d960ccf, RTL 62861ac | GDS, signoff run SIGNOFF PASS, signoff run --release SIGNOFF PASS | +1.433 | 0 | +0.050 (fast) | 0 | 0 markers | 832,523 | databases identical to run 15 |
+| 17-release-build, revision 1 | d960ccf | ECO stage, GDS, signoff run SIGNOFF OPEN (rtl), --release SIGNOFF FAIL (rtl), make rtl-equiv PASS | +1.431 | 0 | +0.048 (fast) | 0 | 0 markers | 835,016 | 210 added, 0 moved |
+| 17-release-build, revision 2 | d960ccf | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS | +0.990 | 0 | +0.053 (fast) | 0 | 0 markers | 832,926 | 29 added, 0 moved |
