@@ -141,11 +141,12 @@ places and every supply shape below TopMetal1.
    * - 2
      - sticky overflow flags OVERFLOW0 and OVERFLOW1 in STATUS bits 4 and 5,
        cleared by writing 1 and by core reset
-     - 33 cells beside the add stage at the slice centre and the register
+     - 29 cells beside the add stage at the slice centre and the register
        port: two new scan flops ``overflow[0]_reg`` and ``overflow[1]_reg``
        on the clock leaves of ``u_psum.add_sum[23]_reg`` and ``[47]_reg``,
        both in scan chain 3, six buffers that keep drivers within the fanout
-       limit, and four delay cells for hold
+       limit, and 21 logic gates; the build of record needed no delay cells
+       for hold (an earlier build, run 13, added four)
 
 Revision 2 adds two registers, both in the ``core_clk`` domain and reset by
 ``core_rst_n``. Scan chain 3 holds both and is two flops longer (961), so a
