@@ -99,6 +99,10 @@ The equivalence proof of revision 1::
     rtl_equiv: PASS build/eco1/rtl_equiv/rbf_slice.v (23088 latches, 160742 and nodes, 567 s)
     rtl_equiv: FAIL build/eco1/rtl_equiv/bad.v, counterexample at step 20 (23088 latches, 160742 and nodes, 591 s)
 
+``make views`` on this build's three databases wrote the same views as on run
+15's: Liberty models, abstracts, netlists and SDC files are identical, and each
+SPEF differs only in its ``*DATE`` line.
+
 Revision 1's ``rtl`` check gave the same 1,463 registers as in runs 13, 15
 and 16; it stays in ``signoff/pending`` as a fault of the command
 (``runs/16-release-runs.rst``).
