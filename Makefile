@@ -366,8 +366,10 @@ revision-tree:
 
 # Each hand-written fault tests/cases/REVISION_*.patch, applied to the revision's RTL, must
 # make the revision's own bench run fail, and the same run on the revision itself must pass.
+# A fault of the revision value is caught by the handshake run, which reads CONFIG.
 bad_run_eco1 := +test=rounding
 bad_run_eco2 := +test=overflow
+value_run := +test=handshake_reset +seed=1
 KIT_MODELS = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -381,10 +383,14 @@ revision-bad: revision-tree
 		verilator --binary --build-jobs 4 --timing --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-style \
 			-DFUNCTIONAL -DUNIT_DELAY= --top-module rbf_slice_tb --Mdir $$bad/obj -o bench $(KIT_MODELS) \
 			$$bad/rtl/*.sv $(REVISION_TREE)/tb/rbf_slice_tb.sv > $$bad/build.log 2>&1 || { tail -n 20 $$bad/build.log; exit 1; }; \
-		$$bad/obj/bench $(bad_run_$(REVISION)) > $$bad/run.log 2>&1 || true; \
+		run="$(bad_run_$(REVISION))"; \
+		case $$case in *_revision_*) run="$(value_run)";; esac; \
+		$$bad/obj/bench $$run > $$bad/run.log 2>&1 || true; \
 		if [ $$case = $(REVISION) ]; then \
 			grep -q '^BENCH PASS' $$bad/run.log || { echo "$(REVISION): its own run fails"; tail -n 5 $$bad/run.log; exit 1; }; \
-			echo "$(REVISION): $(bad_run_$(REVISION)) passes"; \
+			$$bad/obj/bench $(value_run) > $$bad/value.log 2>&1 || true; \
+			grep -q '^BENCH PASS' $$bad/value.log || { echo "$(REVISION): its own handshake run fails"; tail -n 5 $$bad/value.log; exit 1; }; \
+			echo "$(REVISION): $(bad_run_$(REVISION)) and $(value_run) pass"; \
 		else \
 			grep -q '^BENCH FAIL' $$bad/run.log || { echo "$$case: the bench passed a faulty revision"; exit 1; }; \
 			grep -m 1 '^ERROR' $$bad/run.log | sed "s|^|$$case: |"; \

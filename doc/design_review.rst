@@ -282,3 +282,17 @@ netlist freeze.
      - Both revisions start from the routed base database of the same build,
        independently, and their patches touch different modules.
      - Revision 2's full run from the base (``make signoff``)
+   * - E6
+     - A base part and revision 2 read the same CONFIG (0x0106), so software
+       that writes OVERFLOW0 and OVERFLOW1 on a base part reads zeros without
+       knowing that the flags are absent. Revision 1 can't be told from the
+       base either.
+     - serious
+     - REVISION reads 0x02 in revision 1 and 0x03 in revision 2, the base
+       keeping 0x01. Each ECO stage moves the read path of the changed bits to
+       the existing decode and tie nets and adds no cell for it.
+     - Each revision's ``+test=handshake_reset`` run reads CONFIG after reset
+       and after a core reset, in RTL (``bench``) and on the routed netlist
+       (``gatesim``); ``make revision-bad`` with
+       ``tests/cases/eco1_revision_base.patch`` and
+       ``tests/cases/eco2_revision_base.patch``

@@ -119,7 +119,7 @@ Global page
 address  name         access  reset      content
 =======  ===========  ======  =========  ==============================================
 0x00     IDENT        RO      0x5242     identity of the slice
-0x01     CONFIG       RO      0x01nn     bits 15:8 revision 1, bits 7:0 CHANNELS
+0x01     CONFIG       RO      0xrrnn     bits 15:8 REVISION, bits 7:0 CHANNELS
 0x02     CONTROL      RW      0x0000     bit 0 COMMIT, bit 1 CHAIN_HEAD
 0x03     LINE_DELAY   RW, S   0x0002     bits 12:0 D, in periods (2 to 8191)
 0x04     LINE_LENGTH  RW, S   0x0000     bits 13:0 L, outputs per line (0 to 16383)
@@ -129,6 +129,17 @@ address  name         access  reset      content
 
 S marks a shadowed register, whose active copy is taken at a committed line
 start.
+
+* REVISION tells the delivered revisions apart, so that software can find
+  out which functions the part has before it uses them.
+
+  ========  ========  ===========================================
+  REVISION  revision  function beyond the base
+  ========  ========  ===========================================
+  0x01      base
+  0x02      1         apodized products rounded to the nearest
+  0x03      2         OVERFLOW0 and OVERFLOW1 in STATUS bits 4, 5
+  ========  ========  ===========================================
 
 * COMMIT: writing 1 requests the shadow copy at the next line start, and
   writing 0 withdraws a request that was not yet taken. The copy clears it.

@@ -445,7 +445,16 @@ write of 1 to its bit or core reset, and an overflow in the clock of the
 clearing write sets it again, as for the other status bits. Port reset leaves
 it. At 64 elements the full-scale partial sum is -5,222,400 to 5,219,328, so a
 chain of valid weights never sets it (section Trees and the partial-sum chain).
-Bits 15:6 of STATUS read 0. The REVISION byte stays 0x01 in both revisions.
+Bits 15:6 of STATUS read 0.
+
+Each revision has its own REVISION byte in CONFIG bits 15:8, 0x02 for revision
+1 and 0x03 for revision 2, while the base keeps 0x01 (section Registers of the
+interface specification). The byte is a constant in the read multiplexer. In
+the routed base, IDENT bit 9 is read through the offset-0 decode and CONFIG
+bit 8 through an AND of address bit 0 with the decode of offsets 0 and 1. Each
+revision therefore moves bit 9 to the decode of offsets 0 and 1, and revision
+1 also ties the address input of the bit 8 term low. No cell is added for the
+byte.
 
 Floorplan
 =========

@@ -12,6 +12,18 @@ diff -ru a/rtl/rbf_trunc.sv b/rtl/rbf_trunc.sv
          older <= newer;
      end
  
+diff -ru a/rtl/rbf_regfile.sv b/rtl/rbf_regfile.sv
+--- a/rtl/rbf_regfile.sv
++++ b/rtl/rbf_regfile.sv
+@@ -26,7 +26,7 @@
+ );
+ 
+     localparam logic [15:0] IDENT = 16'h5242;
+-    localparam logic [7:0]  REVISION = 8'h01;
++    localparam logic [7:0]  REVISION = 8'h02;
+ 
+     logic        global_write;
+     logic        delay_clk;
 diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
 --- a/tb/rbf_slice_tb.sv
 +++ b/tb/rbf_slice_tb.sv
@@ -23,7 +35,21 @@ diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
  
      // command operations
      localparam logic [7:0] OP_END = 8'h00;
-@@ -166,6 +167,8 @@
+@@ -22,9 +23,13 @@
+     localparam logic [7:0] OP_PORT_RESET = 8'h09;
+ 
+     // register map
++    localparam logic [7:0] CONFIG = 8'h01;
+     localparam logic [7:0] CONTROL = 8'h02;
+     localparam logic [7:0] UNUSED = 8'h0F;
+ 
++    // revision value in CONFIG bits 15:8
++    localparam logic [15:0] CONFIG_VALUE = {8'h02, 8'(CHANNELS)};
++
+     logic                   core_clk = 1'b0;
+     logic                   core_rst_n = 1'b0;
+     logic                   adc_valid = 1'b0;
+@@ -166,6 +171,8 @@
      int unsigned stream_period;
      int unsigned stream_shift;
      int unsigned stream_index;
@@ -32,7 +58,7 @@ diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
      bit          start_at[int unsigned];
      logic [47:0] upstream_at[int unsigned];
  
-@@ -182,7 +185,8 @@
+@@ -182,7 +189,8 @@
          if (sample_edge(tick)) begin
              key = stream_period != 0 ? stream_index % stream_period : stream_index;
              for (int c = 0; c < CHANNELS; c++)
@@ -42,7 +68,7 @@ diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
              adc_valid = 1'b1;
              adc_start = start_at.exists(tick);
              stream_index++;
-@@ -409,7 +413,10 @@
+@@ -409,7 +417,10 @@
                  stream_seed = argument[31:0];
                  stream_period = argument[43:32];
                  stream_shift = argument[47:44];
@@ -53,7 +79,30 @@ diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
              end
              OP_STREAM_OFF: stream_on = 1'b0;
              OP_START: start_at[command[87:56]] = 1'b1;
-@@ -825,7 +832,9 @@
+@@ -766,6 +777,7 @@
+ 
+     task automatic handshake_reset_test();
+         int trials;
++        access(1'b0, CONFIG, CONFIG_VALUE, 16'hFFFF);
+         access(1'b1, OTHER, OTHER_VALUE);
+         trials = 0;
+         for (int clocks = -12; clocks <= 50; clocks++) begin
+@@ -795,6 +807,14 @@
+         end
+         $display("%0d handshakes with a reset or moved pins", trials);
+ 
++        // the revision value after a core reset alone, read in the first port clock after it ends
++        trial_name = "(CONFIG after a core reset)";
++        #7 core_rst_n = 1'b0;
++        #200 core_rst_n = 1'b1;
++        @(negedge port_clk);
++        access(1'b0, CONFIG, CONFIG_VALUE, 16'hFFFF);
++        trial_name = "";
++
+         // with scan_mode high the reset synchronizers are bypassed, and the port works after each reset
+         trial_name = "(scan_mode high)";
+         scan_mode = 1'b1;
+@@ -825,7 +845,9 @@
              port_phase = 88997;
          else
              port_phase = 12347 + 10000 * (seed % 7);
@@ -195,6 +244,15 @@ diff -ru a/model/rbf_model.py b/model/rbf_model.py
          self.reset()
  
      # reset values
+@@ -227,7 +228,7 @@
+         if address == IDENT:
+             return 0x5242
+         if address == CONFIG:
+-            return 0x0100 | self.channels
++            return 0x0200 | self.channels
+         if address == CONTROL:
+             return self.control
+         if address == LINE_DELAY:
 @@ -399,6 +400,8 @@
                  y = acc >> 7
                  weight = fields["apod"] if n >= fields["aperture"] else 0

@@ -73,7 +73,7 @@ diff -ru a/rtl/rbf_regfile.sv b/rtl/rbf_regfile.sv
      input  logic [16*CHANNELS-1:0] channel_read_data,
      output logic                   commit,
      output logic                   chain_head,
-@@ -22,7 +23,8 @@
+@@ -22,11 +23,12 @@
      output logic [CHANNELS-1:0]    bus_write,
      output logic [3:0]             bus_address,
      output logic [15:0]            bus_data,
@@ -83,6 +83,11 @@ diff -ru a/rtl/rbf_regfile.sv b/rtl/rbf_regfile.sv
  );
  
      localparam logic [15:0] IDENT = 16'h5242;
+-    localparam logic [7:0]  REVISION = 8'h01;
++    localparam logic [7:0]  REVISION = 8'h03;
+ 
+     logic        global_write;
+     logic        delay_clk;
 @@ -100,6 +102,9 @@
          end
      end
@@ -149,15 +154,45 @@ diff -ru a/rtl/rbf_slice.sv b/rtl/rbf_slice.sv
 diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
 --- a/tb/rbf_slice_tb.sv
 +++ b/tb/rbf_slice_tb.sv
-@@ -23,6 +23,7 @@
+@@ -22,9 +22,14 @@
+     localparam logic [7:0] OP_PORT_RESET = 8'h09;
  
      // register map
++    localparam logic [7:0] CONFIG = 8'h01;
      localparam logic [7:0] CONTROL = 8'h02;
 +    localparam logic [7:0] STATUS = 8'h05;
      localparam logic [7:0] UNUSED = 8'h0F;
  
++    // revision value in CONFIG bits 15:8
++    localparam logic [15:0] CONFIG_VALUE = {8'h03, 8'(CHANNELS)};
++
      logic                   core_clk = 1'b0;
-@@ -814,6 +815,62 @@
+     logic                   core_rst_n = 1'b0;
+     logic                   adc_valid = 1'b0;
+@@ -766,6 +771,7 @@
+ 
+     task automatic handshake_reset_test();
+         int trials;
++        access(1'b0, CONFIG, CONFIG_VALUE, 16'hFFFF);
+         access(1'b1, OTHER, OTHER_VALUE);
+         trials = 0;
+         for (int clocks = -12; clocks <= 50; clocks++) begin
+@@ -795,6 +801,14 @@
+         end
+         $display("%0d handshakes with a reset or moved pins", trials);
+ 
++        // the revision value after a core reset alone, read in the first port clock after it ends
++        trial_name = "(CONFIG after a core reset)";
++        #7 core_rst_n = 1'b0;
++        #200 core_rst_n = 1'b1;
++        @(negedge port_clk);
++        access(1'b0, CONFIG, CONFIG_VALUE, 16'hFFFF);
++        trial_name = "";
++
+         // with scan_mode high the reset synchronizers are bypassed, and the port works after each reset
+         trial_name = "(scan_mode high)";
+         scan_mode = 1'b1;
+@@ -814,6 +828,62 @@
          trial_name = "";
      endtask
  
@@ -220,7 +255,7 @@ diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
      initial begin
          void'($value$plusargs("test=%s", test));
          void'($value$plusargs("seed=%d", seed));
-@@ -825,7 +882,9 @@
+@@ -825,7 +895,9 @@
              port_phase = 88997;
          else
              port_phase = 12347 + 10000 * (seed % 7);
@@ -231,7 +266,7 @@ diff -ru a/tb/rbf_slice_tb.sv b/tb/rbf_slice_tb.sv
          run_clocks();
          load_case();
  
-@@ -842,6 +901,8 @@
+@@ -842,6 +914,8 @@
              commit_test();
          else if (test == "handshake_reset")
              handshake_reset_test();
@@ -418,6 +453,15 @@ diff -ru a/model/rbf_model.py b/model/rbf_model.py
          self.reset()
  
      # reset values
+@@ -227,7 +230,7 @@
+         if address == IDENT:
+             return 0x5242
+         if address == CONFIG:
+-            return 0x0100 | self.channels
++            return 0x0300 | self.channels
+         if address == CONTROL:
+             return self.control
+         if address == LINE_DELAY:
 @@ -283,6 +286,7 @@
              return
          if self.line is None or self.line.generation != line_generation:

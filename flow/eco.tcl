@@ -59,6 +59,126 @@ proc source_net {net} {
     return $net
 }
 
+# the instances in the combinational fan-in of a net, to a depth of gates
+proc fanin_cone {net depth} {
+    set cone [dict create]
+    set front [list $net]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach each $front {
+            if {[catch {driver $each} inst] || [[$inst getMaster] isSequential] || [dict exists $cone [$inst getName]]} {
+                continue
+            }
+            dict set cone [$inst getName] $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $cone]
+}
+
+# the one gate of a master that takes exactly the given source nets, ahead of buffers
+proc gate_of {master_pattern nets} {
+    set want [lsort [lmap net $nets {$net getName}]]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $master_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![catch {source_net [$iterm getNet]} source]} {
+                lappend inputs [$source getName]
+            }
+        }
+        if {[lsort $inputs] eq $want} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: [llength $found] gates $master_pattern take [join $want {, }]"
+    }
+    return [lindex $found 0]
+}
+
+# the input pin of a gate that a net reaches, ahead of buffers
+proc input_on {inst net} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_net [$iterm getNet]] eq $net} {
+            return [[$iterm getMTerm] getName]
+        }
+    }
+    error "eco: $net does not reach [$inst getName]"
+}
+
+# the load of a net that lies in the read path of one bit of the port's read register
+proc read_load {net bit} {
+    set read [register "u_regport.core_read\\\[$bit\\\]_reg"]
+    set cone [fanin_cone [pin_net $read D] 10]
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $cone [$iterm getInst]] >= 0} {
+            lappend found [$iterm getInst]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: [$net getName] has [llength $found] loads in the read path of bit $bit"
+    }
+    return [lindex $found 0]
+}
+
+# The page-0 decode of the register port, as synthesis built it: offset 0 or 1 in any page
+# is the NOR of address bits 1 to 3, and offset 0 is that net with bit 0 low. The page term
+# is added further down the read path.
+proc offset_decode {} {
+    set bits [lmap bit {0 1 2 3} {pin_net [register "access_address\\\[$bit\\\]_reg"] Q}]
+    set low_pair [pin_net [gate_of sg13g2_nor3_* [lrange $bits 1 3]] Y]
+    set inverted [pin_net [gate_of sg13g2_inv_* [lrange $bits 0 0]] Y]
+    set low_quad [pin_net [gate_of sg13g2_and2_* [list $inverted $low_pair]] X]
+    return [list [lindex $bits 0] $low_pair $low_quad]
+}
+
+# CONFIG bits 15:8 hold the revision. IDENT bit 9 reads the offset-0 decode, so bit 9 of
+# offsets 0 and 1 together reads the decode of both, with no gate added.
+proc revision_bit9 {} {
+    lassign [offset_decode] bit0 low_pair low_quad
+    set gate [read_load $low_quad 9]
+    set pin [input_on $gate $low_quad]
+    move_pin $gate $pin $low_pair
+    puts "eco: revision bit 9, [$gate getName]/$pin from [$low_quad getName] to [$low_pair getName]"
+}
+
+# The revision-1 bit 8 term is the AND of address bit 0 with the offset 0 or 1 decode. Its
+# address input goes to the nearest tie-low net, which leaves the term at 0.
+proc revision_clear_bit8 {} {
+    lassign [offset_decode] bit0 low_pair low_quad
+    set gate [read_load $low_pair 8]
+    set pin [input_on $gate $bit0]
+    set other [input_on $gate $low_pair]
+    if {[string index $pin 0] ne [string index $other 0] || [string index $pin 0] ni {A B}} {
+        error "eco: $pin and $other of [$gate getName] are not one AND term"
+    }
+    lassign [[$gate findITerm $pin] getAvgXY] found x y
+    set nearest ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+            lassign [$inst getLocation] tie_x tie_y
+            set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $inst
+                set best $distance
+            }
+        }
+    }
+    set tie [pin_net $nearest L_LO]
+    move_pin $gate $pin $tie
+    puts "eco: revision bit 8, [$gate getName]/$pin from [$bit0 getName] to [$tie getName]"
+}
+
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {

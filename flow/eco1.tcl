@@ -27,6 +27,10 @@ for {set channel 0} {$channel < $channels} {incr channel} {
     }
 }
 
+# CONFIG bits 15:8 read 0x02
+revision_bit9
+revision_clear_bit8
+
 # counts ahead of routing
 set changes [count_changes]
 if {$changes > 300} {

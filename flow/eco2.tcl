@@ -102,6 +102,9 @@ foreach {line sign own} {0 23 20 1 47 41} {
     move_pin $load A1 $read_data
 }
 
+# CONFIG bits 15:8 read 0x03
+revision_bit9
+
 # counts ahead of routing
 set changes [count_changes]
 if {$changes > 300} {
