@@ -113,6 +113,165 @@ Metal5 horizontal. The block's supply straps use Metal1 (rails), Metal5 (over
 the SRAM row) and TopMetal1. TopMetal2 is left free for the chip top, and no
 wire of the block lies on it.
 
+Density fill
+------------
+
+The block is delivered without density fill. Its GDS contains the standard
+cells with filler cells in the rows, the routing, the supply straps and the
+six SRAMs as the PDK ships them. It has no shape on a filler or no-fill layer.
+The density rules of the PDK (SG13G2 Layout Rules, sections 5.6, 5.9, 5.16
+to 5.18, 5.22 and 5.25) apply to the chip as a whole. The
+global densities are taken over the chip area and the coverage ratios over any
+800 x 800 um area of the chip, and the PDK's fill macros fill only inside a
+seal ring. Neither the rules nor the hand-off require fill inside the block,
+so the block is taken as a hard macro as delivered. The chip top's fill covers
+the block's area instead. The chip can't pass without that fill, because Activ
+and Metal1 to Metal5 are under their minimums over the block.
+
+The table gives the densities that the block leaves to the chip top. The
+figures for the whole block come from run 16, density rules on the base of run
+15 (Release runs and hand-off views of run 15, section Density). The block's
+GDS contains the SRAM layout, and these figures include the SRAMs. The other
+columns were measured with KLayout on the same GDS, and they give the same
+totals as the run. The layers were counted as the density rules count them
+(drawn and filler shapes less slits). The SRAM footprints are the six
+416.64 x 191.34 um outlines and take 18.35% of the die. A column is 800 um
+wide and spans the full die height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 11 11 22 14
+
+   * - layer
+     - global rule (minimum, maximum)
+     - block
+     - SRAM footprints
+     - rest of the block
+     - coverage rule, 800 x 800 um (minimum, maximum)
+     - lowest column
+   * - Activ
+     - AFil.g 35%, AFil.g1 55%
+     - 31.61%
+     - 35.34%
+     - 30.78%
+     - AFil.g2 25%, AFil.g3 65%
+     - 29.64%
+   * - GatPoly
+     - GFil.g 15%
+     - 22.66%
+     - 20.03%
+     - 23.25%
+     - none
+     -
+   * - Metal1
+     - M1.j 35%, M1.k 60%
+     - 24.99%
+     - 38.62%
+     - 21.92%
+     - M1Fil.h 25%, M1Fil.k 75%
+     - 22.12%
+   * - Metal2
+     - M2.j 35%, M2.k 60%
+     - 12.23%
+     - 37.39%
+     - 6.58%
+     - M2Fil.h 25%, M2Fil.k 75%
+     - 10.80%
+   * - Metal3
+     - M3.j 35%, M3.k 60%
+     - 16.44%
+     - 41.06%
+     - 10.90%
+     - M3Fil.h 25%, M3Fil.k 75%
+     - 13.62%
+   * - Metal4
+     - M4.j 35%, M4.k 60%
+     - 11.89%
+     - 47.81%
+     - 3.81%
+     - M4Fil.h 25%, M4Fil.k 75%
+     - 10.06%
+   * - Metal5
+     - M5.j 35%, M5.k 60%
+     - 9.60%
+     - 23.16%
+     - 6.56%
+     - M5Fil.h 25%, M5Fil.k 75%
+     - 7.35%
+   * - TopMetal1
+     - TM1.c 25%, TM1.d 70%
+     - 26.32%
+     - 26.44%
+     - 26.29%
+     - none
+     -
+   * - TopMetal2
+     - TM2.c 25%, TM2.d 70%
+     - 0%
+     - 0%
+     - 0%
+     - none
+     -
+
+The density run of the block cannot judge the coverage rules. The rule deck
+judges only windows that lie wholly inside the layout, and the die is only
+721.98 um high. On the chip these rules apply over the block. Without fill,
+Metal2 to Metal5 fall short of 25% in all columns, and Metal1 in some.
+
+Where fill is placed
+~~~~~~~~~~~~~~~~~~~~
+
+The chip top draws the fill from the block's GDS. The abstract obstructs
+Metal1 to TopMetal1 over the whole die, so a fill step that reads only the
+abstract leaves the block's area empty.
+
+The SRAMs use Metal1 to Metal4. They need no fill there, because their layout
+is above 35% on Activ and on each of these metals. Fill on Metal1 to Metal4 is
+kept off the SRAM footprints with the PDK's no-fill layers Metal1.nofill,
+Metal2.nofill, Metal3.nofill and Metal4.nofill (8/23, 10/23, 30/23 and 50/23).
+This leaves the macros as the PDK ships them. NoMetFiller (160/0) is not
+used, because it would also stop fill on Metal5 and the top metals. Metal5,
+TopMetal1 and TopMetal2 can be filled over the SRAMs. The footprints are
+416.64 um wide and start at x = 98.88 + 599.04 k um (k = 0 to 5). They span
+y = 7.56 to 198.90 um.
+
+Activ and GatPoly fill needs area without cells. The rows are full of logic
+and filler cells. Fill therefore fits only in the gaps between the SRAMs, at
+the two ends of the SRAM row and in the die margins. The PDK's pattern places
+3.4 um squares on a 5 um pitch. With it, the gaps, the ends and the strip
+under the SRAMs take about 87,100 um2 of Activ fill. That raises the block
+from 31.61% to 34.95%. The rest of the die offers 38,800 um2 of room in all.
+These figures were counted on the GDS with the keep-outs of the PDK's fill
+macro. The macro itself was not run. The block reaches the 35% of AFil.g only
+just, and the chip top's other areas have to carry the margin. GatPoly needs
+no fill.
+
+Metal1 to Metal5 can be filled across the logic region, where Metal2 to Metal5
+are under 11%. The fill keeps 0.42 um (MFil.c) from any metal shape,
+including the block's wires and pins. The signal pins are on Metal2, Metal3
+and Metal4 at the die edge. The fill is drawn after the chip top has routed
+to them, so that MFil.c keeps it off the pins and the top's wires. Fill drawn
+before routing would block access to the pins.
+
+TopMetal1 is at 26.32% over the block, above the 25% of TM1.c, and needs no
+fill. Any TopMetal1 fill between the supply straps keeps 3.0 um (TM1Fil.c)
+from them. The block has no TopMetal2. The chip top's TopMetal2 grid and fill
+must reach 25% over the block (TM2.c), with the fill kept 3.0 um from the
+top's TopMetal2 (TM2Fil.c).
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The parasitics and timing models of the hand-off views are extracted without
+fill. Fill adds capacitance to the block's nets. SG13G2 Layout Rules (section
+5.18, note 1) also give minimum-width lines 10% more sheet resistance where
+metal coverage stays under 30%. Without fill, coverage is under 30% on Metal1
+to Metal5 over the whole block. For the block's nets, the chip top's extraction
+after fill is therefore the one that counts.
+
+The revisions were not checked for density. They differ from the base only
+in their ECO cells and routing.
+
 Revisions
 ---------
 
@@ -137,7 +296,8 @@ places and every supply shape below TopMetal1.
      - each apodized product rounded to the nearest value
        (t = floor((P + 8) / 16)) instead of truncated
      - 210 cells, an incrementer in front of the 18 ``term1`` registers of
-       each channel, near the north edge of every channel column
+       each channel, near the north edge of every channel column, and two
+       input pins moved in the read multiplexer for REVISION 0x02
    * - 2
      - sticky overflow flags OVERFLOW0 and OVERFLOW1 in STATUS bits 4 and 5,
        cleared by writing 1 and by core reset
@@ -146,12 +306,17 @@ places and every supply shape below TopMetal1.
        on the clock leaves of ``u_psum.add_sum[23]_reg`` and ``[47]_reg``,
        both in scan chain 3, six buffers that keep drivers within the fanout
        limit, and 21 logic gates; the build of record needed no delay cells
-       for hold (an earlier build, run 13, added four)
+       for hold (an earlier build, run 13, added four); one input pin moved
+       in the read multiplexer for REVISION 0x03
 
 Revision 2 adds two registers, both in the ``core_clk`` domain and reset by
 ``core_rst_n``. Scan chain 3 holds both and is two flops longer (961), so a
-test pattern for revision 2 differs from the base's in that chain. Software can't
-tell the revisions apart by the REVISION byte, which stays 0x01.
+test pattern for revision 2 differs from the base's in that chain.
+
+Software tells the revisions apart by the REVISION byte in CONFIG bits 15:8,
+which reads 0x01 in the base, 0x02 in revision 1 and 0x03 in revision 2. A
+driver should read it before it uses the OVERFLOW bits of STATUS, which read 0
+in the base and in revision 1.
 
 Views
 -----

@@ -189,9 +189,11 @@ the seven global minimum density rules failed, since the block draws no fill:
      - 0%
      - 25%
 
-GatPoly read 22.66% against its minimum of 15%. The SRAMs are black boxes in
-this check, so their shapes are not counted. TopMetal2 belongs to the chip
-top. Fill was not drawn, and the density rules are not in the configurations.
+GatPoly read 22.66% against its minimum of 15%. The block's GDS holds the
+SRAM layout, so these figures include the SRAMs' own shapes. (This record
+first said that the SRAMs were black boxes here. A later count of the same GDS
+in KLayout gave the same totals with the SRAMs in, and the integration notes,
+section Density fill, give the split.) TopMetal2 belongs to the chip top. Fill was not drawn, and the density rules are not in the configurations.
 
 Not run
 -------
