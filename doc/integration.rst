@@ -333,4 +333,10 @@ the functional constraints without port drivers, so the top adds its own
 drivers once. The models are timed with the kit's standard-cell Liberty,
 whose fast-corner hold reads 0.035 ns worse than the copy that sign-off reads
 (``runs/10-hand-off-views.rst``), so the top should keep that margin at the
-block's pins.
+block's pins. The kit's revision gives every input pin a capacitance range,
+which lengthens chains of small gates more: the setup arc of ``reg_req`` is
+0.143 ns (slow) and 0.061 ns (fast) longer than with sign-off's copy, and
+every other arc at most 29 ps (``runs/20-view-timing.rst``). The models are
+the slower of the two in each case. Inside revision 2, the overflow flag path
+reads 0.272 ns less setup slack in the view session than at sign-off (0.718
+against 0.990 ns) for the same reason. That path is not part of a model.
