@@ -336,7 +336,6 @@ whose fast-corner hold reads 0.035 ns worse than the copy that sign-off reads
 block's pins. The kit's revision gives every input pin a capacitance range,
 which lengthens chains of small gates more: the setup arc of ``reg_req`` is
 0.143 ns (slow) and 0.061 ns (fast) longer than with sign-off's copy, and
-every other arc at most 29 ps (``runs/20-view-timing.rst``). The models are
-the slower of the two in each case. Inside revision 2, the overflow flag path
+every other arc differs by at most 29 ps (``runs/20-view-timing.rst``). Inside revision 2, the overflow flag path
 reads 0.272 ns less setup slack in the view session than at sign-off (0.718
 against 0.990 ns) for the same reason. That path is not part of a model.

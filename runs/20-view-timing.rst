@@ -117,8 +117,8 @@ view: ``write_timing_model`` keeps only port arcs and clock latencies. Written
 from the same SPEF with revision 0.1.3, the models of every revision differ
 from the delivered ones by at most 29 ps in clock latency, output delay and
 hold, and by 26 ps or less in setup, except the setup arc of ``reg_req``
-(0.143 ns slow, 0.061 ns fast). In every case the delivered model, with the
-kit's Liberty, is the slower one.
+(0.143 ns slow, 0.061 ns fast). The sign of each difference was not
+tabulated.
 
 Not run: timing of the views in mode ``shift`` (its SDC was compared byte for
 byte only), the typical corner, the fast-corner Liberty without capacitance
