@@ -296,3 +296,27 @@ netlist freeze.
        (``gatesim``); ``make revision-bad`` with
        ``tests/cases/eco1_revision_base.patch`` and
        ``tests/cases/eco2_revision_base.patch``
+   * - E7
+     - Sign-off's ``rtl`` check of unchanged databases passes or fails with
+       the draw of sampled points. Every failing draw lists the register
+       port's state machine ``u_regport.stage``, which synthesis recodes to
+       one-hot under the RTL's register names, and the 43 registers that read
+       it, with no counterexample, and every passing draw proves them.
+     - serious
+     - None in the design or the configurations: the check's help lists
+       recoded machines as handled, and ``[[retimed]]`` would give a false
+       reason. The row of revision 1 stays a fault of the command, and the
+       project's sequential proof stands in. Synthesis without recoding is a
+       finding for a later base revision.
+     - ``runs/19-rtl-draws.rst`` (21 draws over three configurations);
+       ``make rtl-equiv`` and ``make rtl-equiv-bad``
+   * - E8
+     - The hand-off view of revision 2 reads 0.72 ns of setup slack where
+       sign-off gives +0.990 ns.
+     - minor
+     - The views read the kit's Liberty (revision 0.1.4), whose input
+       capacitance ranges lengthen the overflow flag path; with sign-off's
+       Liberty the view session gives +0.990 ns. The views stay, and the
+       integration notes give the largest model differences (``reg_req``
+       setup arc 0.143 ns slow).
+     - ``runs/20-view-timing.rst``
