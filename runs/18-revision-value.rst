@@ -12,7 +12,8 @@ Where the value lies in the netlist
 
 The value is a constant of the read multiplexer, so the ECO changes the read
 path of the bits that differ (bit 9 in both revisions, bit 8 in revision 1).
-A three-valued evaluation of the routed base netlist over all 256 addresses,
+A three-valued evaluation of the routed base netlist over all 256 addresses
+(a scratch script, not kept in the project),
 with every register but the access address unknown, found the register port's
 decode nets: synthesis decodes offsets 0 and 1 of any page as the NOR of
 address bits 1 to 3 (``_08786_``), offset 0 as that net with bit 0 low
@@ -72,11 +73,6 @@ netlist, the CONFIG reads included, and passed.
      - 9,020
      - 8,298
      - 8,247
-   * - clock skew (ns, sign-off)
-     - 
-     - 0.258
-     - 
-     - 0.257
 
 The router takes every net up again in an ECO (``flow/eco.tcl``), so the
 small changes of slack come from the new routing and not from the moved pins.
