@@ -20,14 +20,14 @@ rbf_slice_eco1,die_area_um2,2.60628e+06
 rbf_slice_eco1,eco_instances,210
 rbf_slice_eco1,excepted_endpoints,5587
 rbf_slice_eco1,exceptions,14
-rbf_slice_eco1,hold_slack_ns,0.04834
+rbf_slice_eco1,hold_slack_ns,0.049689
 rbf_slice_eco1,max_delays_ns,48.333
 rbf_slice_eco1,period_ns,8.333
-rbf_slice_eco1,power_mw,72.1326
-rbf_slice_eco1,setup_slack_ns,1.4312
-rbf_slice_eco1,synth_cells,31428
+rbf_slice_eco1,power_mw,72.1324
+rbf_slice_eco1,setup_slack_ns,1.4274
+rbf_slice_eco1,synth_cells,31403
 rbf_slice_eco1,timed_endpoints,32980
-rbf_slice_eco1,wire_length_um,2.43593e+06
+rbf_slice_eco1,wire_length_um,2.4361e+06
 rbf_slice_eco2,bench_clocks_per_sample,4
 rbf_slice_eco2,cell_area_um2,832926
 rbf_slice_eco2,core_area_um2,2.54062e+06
@@ -35,11 +35,11 @@ rbf_slice_eco2,die_area_um2,2.60628e+06
 rbf_slice_eco2,eco_instances,29
 rbf_slice_eco2,excepted_endpoints,5591
 rbf_slice_eco2,exceptions,14
-rbf_slice_eco2,hold_slack_ns,0.053032
+rbf_slice_eco2,hold_slack_ns,0.050708
 rbf_slice_eco2,max_delays_ns,48.333
 rbf_slice_eco2,period_ns,8.333
-rbf_slice_eco2,power_mw,72.0857
-rbf_slice_eco2,setup_slack_ns,0.990114
-rbf_slice_eco2,synth_cells,31172
+rbf_slice_eco2,power_mw,72.0791
+rbf_slice_eco2,setup_slack_ns,0.968591
+rbf_slice_eco2,synth_cells,31181
 rbf_slice_eco2,timed_endpoints,32992
-rbf_slice_eco2,wire_length_um,2.4334e+06
+rbf_slice_eco2,wire_length_um,2.43345e+06

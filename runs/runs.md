@@ -34,3 +34,10 @@
 | 17-release-build, base | d960ccf, RTL 62861ac | GDS, signoff run SIGNOFF PASS, signoff run --release SIGNOFF PASS | +1.433 | 0 | +0.050 (fast) | 0 | 0 markers | 832,523 | databases identical to run 15 |
 | 17-release-build, revision 1 | d960ccf | ECO stage, GDS, signoff run SIGNOFF OPEN (rtl), --release SIGNOFF FAIL (rtl), make rtl-equiv PASS | +1.431 | 0 | +0.048 (fast) | 0 | 0 markers | 835,016 | 210 added, 0 moved |
 | 17-release-build, revision 2 | d960ccf | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS | +0.990 | 0 | +0.053 (fast) | 0 | 0 markers | 832,926 | 29 added, 0 moved |
+| 18-revision-value, revision 1 | 46a7c1e on the base of run 17 | ECO stage, GDS, signoff run SIGNOFF OPEN (rtl) | +1.427 | 0 | +0.050 (fast) | 0 | 0 markers | 835,016 | 210 added, 0 moved; two pins moved for REVISION 0x02 |
+| 18-revision-value, revision 2 | 46a7c1e on the base of run 17 | ECO stage, GDS, signoff run SIGNOFF PASS | +0.969 | 0 | +0.051 (fast) | 0 | 0 markers | 832,926 | 29 added, 0 moved; one pin moved for REVISION 0x03 |
+| 19-rtl-draws | databases of run 17 | rtl check alone under seven draws on each configuration | | | | | | | 11 of 21 draws fail, all on u_regport.stage and its readers |
+| 20-view-timing | databases of run 15 | view sessions with sign-off's SPEF and Liberty | 0.718 (view) against +0.990 (sign-off), revision 2 | | | | | | the 0.272 ns is the kit Liberty's capacitance ranges |
+| 21-release-build, base | c526d51, RTL 62861ac | GDS, signoff run SIGNOFF PASS, signoff run --release SIGNOFF PASS | +1.433 | 0 | +0.050 (fast) | 0 | 0 markers | 832,523 | databases identical to run 17 |
+| 21-release-build, revision 1 | c526d51 | ECO stage, GDS, signoff run SIGNOFF OPEN (rtl), --release SIGNOFF FAIL (rtl), make rtl-equiv PASS | +1.427 | 0 | +0.050 (fast) | 0 | 0 markers | 835,016 | 210 added, 0 moved |
+| 21-release-build, revision 2 | c526d51 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS | +0.969 | 0 | +0.051 (fast) | 0 | 0 markers | 832,926 | 29 added, 0 moved |
