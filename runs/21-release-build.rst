@@ -55,9 +55,9 @@ routing::
 
 and, for revision 2, the first line and ``eco: 29 cells added, 0 start cells
 moved``. Sign-off's gate-level simulation ran each revision's bench on its
-netlist, with the reads of CONFIG, and passed. Line coverage is 99.82% and
-branch coverage 99.57% in each configuration, and mutants are 100% and 90%
-(control).
+netlist, with the reads of CONFIG, and passed. Line coverage is 99.82% in each
+configuration and branch coverage 99.57% (99.58% in revision 2), and mutants
+are 100% and 90% (control).
 
 The own scripts, as printed by the run:
 
