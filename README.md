@@ -15,57 +15,73 @@ revision 2 adds sticky overflow flags on the outgoing partial sums.
 ![routed slice](doc/layout.png)
 
 The picture shows the routed base of the build of record (run 15, die 3,609.90
-x 721.98 um): the SRAM row along the south edge with the Metal5 straps over
-it, the gaps between the SRAMs under placement blockages (orange), the
-partial-sum band across the middle and the register-port logic in the centre
-gap. The revisions look the same at this scale.
+x 721.98 um), which runs 17 and 21 rebuilt byte for byte: the SRAM row
+along the south edge with the Metal5 straps over it, the gaps between the SRAMs
+under placement blockages (orange), the partial-sum band across the middle and
+the register-port logic in the centre gap. The revisions look the same at this
+scale.
 
 ## Targets and results
 
-Figures come from the build of run 15 (`runs/15-release-build.rst`), one
-`make signoff` of a clean checkout of commit 3ea09f1, unless another run is
-named. Run 17 (commit d960ccf) rebuilt the same databases byte for byte and
-gave the same figures.
+Figures come from the build of record of release 1.1, run 21
+(`runs/21-release-build.rst`), one `make signoff` of a clean checkout of
+commit c526d51, unless another run is named. Its base databases are byte for
+byte those of runs 15 and 17.
 
 | target (Requirements, Targets) | limit | base | revision 1 | revision 2 |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF OPEN, 28 passed, `rtl` open as a fault of the command | SIGNOFF PASS (29 passed) |
-| release run (`signoff run --release`, runs 16 and 17) | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF FAIL, `rtl` only (30 passed) | SIGNOFF PASS (31 passed) |
-| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.433 ns | +1.431 ns | +0.990 ns |
-| hold, every mode and corner | slack at least 0 | +0.050 ns (fast) | +0.048 ns (fast) | +0.053 ns (fast) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF OPEN, 29 passed, `rtl` open as a fault of the command | SIGNOFF PASS (30 passed) |
+| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF FAIL, `rtl` only (30 passed) | SIGNOFF PASS (31 passed) |
+| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.433 ns | +1.427 ns | +0.969 ns |
+| hold, every mode and corner | slack at least 0 | +0.050 ns (fast) | +0.050 ns (fast) | +0.051 ns (fast) |
 | throughput | at most 4.0 clocks per sample | 4.0 | 4.0 | 4.0 |
 | partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 4 | 4 |
-| size | about 31,000 cells | 31,178 at synthesis; 42,920 routed without fill (`runs/10-size.rst`) | 31,428 at synthesis; 43,130 routed | 31,172 at synthesis; 42,953 routed |
+| size | about 31,000 cells | 31,178 at synthesis; 42,789 placed, sign-off's count (`runs/10-size.rst` breaks the routed cells down) | 31,403 at synthesis; 42,999 placed | 31,181 at synthesis; 42,818 placed |
 | outline | 5:1, 46% at the start, fixed at RTL freeze (die 2,606,200 to 2,606,300 um2) | die 3,609.90 x 721.98 um (2,606,276 um2), 45.9% at the start | same outline | same outline |
-| ECO size | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 8,726 nets rerouted | 29 added, 0 moved, 0 removed, 0 resized, 8,298 nets rerouted |
+| ECO size (frozen check) | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 9,020 nets rerouted | 29 added, 0 moved, 0 removed, 0 resized, 8,247 nets rerouted |
+| REVISION in CONFIG bits 15:8 (interface specification) | own value for each revision | 0x01 | 0x02, by two moved pins and no added cell | 0x03, by one moved pin and no added cell |
 | frozen SRAMs, pins, clock tree, grid | unchanged | | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) |
 | equivalence to the changed RTL | proved | proved against the RTL | `equiv` proved against the patched synthesis; `rtl` open; own sequential proof (`make rtl-equiv`) equivalent (see Status) | `equiv` and `rtl` proved |
 | signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | held | held |
-| static IR drop | 3% per rail, shared with the top | 0.048% (fed over every TopMetal1 strap) | 0.048% | 0.050% |
+| static IR drop | 3% per rail, shared with the top | 0.047% (fed over every TopMetal1 strap) | 0.047% | 0.049% |
 | routing, DRC, LVS, antennas | no violation, no marker | 0, 0 (density rules not run), LVS passed, 0 | 0, 0, passed, 0 | 0, 0, passed, 0 |
 | slew, capacitance, fanout, port buffers | Liberty's limits | met | met | met |
-| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.6%; 30 of 30, 18 of 20 control | 99.8%, 99.6%; 30 of 30, 18 of 20 | 99.8%, 99.6%; 30 of 30, 18 of 20 |
-| clock skew among registers, slow corner (plan) | 300 ps | 267 ps on sign-off's extracted SPEF (`runs/14-clock-skew.rst`) | 271 ps | 266 ps |
-| SRAM clock lead, slow corner (plan) | about 0.7 ns | 0.684 to 0.829 ns (extracted) | 0.684 to 0.833 ns | 0.681 to 0.829 ns |
+| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.82%, 99.57%; 100%, 90% control | 99.82%, 99.57%; 100%, 90% | 99.82%, 99.58%; 100%, 90% |
+| clock skew among registers, slow corner (plan) | 300 ps | 267 ps on sign-off's extracted SPEF (own clock report) | 271 ps | 270 ps |
+| SRAM clock lead, slow corner (plan) | about 0.7 ns | 0.684 to 0.829 ns (extracted) | 0.683 to 0.827 ns | 0.683 to 0.833 ns |
 | routing usage along the SRAM row | no overflow | 0 overflow; SRAM pin edge at 32% (Metal2) and 49% (Metal3) of global-route capacity, the band at 57% and 57% (`runs/10-routing-usage.rst`) | | |
 
 ## Status
 
-Release 1.0 is the build of run 17 (`runs/17-release-build.rst`): one `make
-signoff` of a clean checkout of commit d960ccf rebuilt the base from the RTL
-to GDS and both revisions from that base, `signoff run` gave SIGNOFF PASS on
-`signoff/rbf_slice.toml` and `signoff/rbf_slice_eco2.toml`, and `signoff run
---release` on the same databases gave SIGNOFF PASS on the base (30 passed)
-and on revision 2 (31 passed). Its databases are byte for byte those of run
-15 (commit 3ea09f1), on which the release runs gave the same verdicts and
-`make views` wrote the hand-off views of all three (`runs/16-release-runs.rst`).
-The base and revision 2 are signed off.
-Revision 1 is delivered from the same build but is not signed off (below).
-The project's own scripts (partial-sum latency, floorplan and scan check,
-clock report at both corners on extracted wires, scan shift through every
-chain, four-state simulation after reset, and for the revisions the frozen
-compare) pass on all three databases, and each fails on its case in
-`tests/cases/`.
+Release 1.1 is the build of run 21 (`runs/21-release-build.rst`): one `make
+signoff` of a clean checkout of commit c526d51 rebuilt the base from the RTL
+to GDS, byte for byte as release 1.0, and both revisions from that base.
+`signoff run` gave SIGNOFF PASS on `signoff/rbf_slice.toml` and
+`signoff/rbf_slice_eco2.toml`, and `signoff run --release` on the same
+databases gave SIGNOFF PASS on the base (30 passed) and on revision 2 (31
+passed). The base and revision 2 are signed off. Revision 1 is delivered
+from the same build but is not signed off (below). The project's own scripts
+(partial-sum latency, floorplan and scan check, clock report at both corners
+on extracted wires, scan shift through every chain, four-state simulation
+after reset, and for the revisions the frozen compare) pass on all three
+databases, and each fails on its case in `tests/cases/`. `make views` wrote
+the hand-off views of all three from the same build.
+
+Changes from release 1.0 (run 17, commit d960ccf):
+
+- Each revision has its own REVISION byte in CONFIG, 0x02 for revision 1 and
+  0x03 for revision 2, in its patch (RTL, model and bench) and in its ECO
+  stage, which moves read-multiplexer pins to the existing decode and tie
+  nets and adds no cell (`runs/18-revision-value.rst`). Each revision's bench
+  reads CONFIG after reset and after a core reset, and a revision with the
+  base value fails it (`make revision-bad`).
+- The cause of the `rtl` item's draw dependence was found and is given in its
+  pending row (`runs/19-rtl-draws.rst`).
+- Revision 2's view timing was read against sign-off's and explained
+  (`runs/20-view-timing.rst`); the views are unchanged.
+- The integration notes say that the chip top fills the block, where, and
+  which densities the block leaves to it.
+- The base, its RTL, flow and databases are unchanged.
 
 Netlist freeze was declared on the base of run 13 (RTL of commit 62861ac).
 After it, the clock tree stage was changed to meet the skew goal
@@ -79,16 +95,19 @@ Revision 1 is not signed off. Every check but `rtl` passes, including
 `equiv` against the synthesis of the patched RTL, the frozen check and the
 revision's gate-level bench; its release run gives SIGNOFF FAIL with 30
 passed and `rtl` failed, since a release accepts no open item. The `rtl`
-check reports 1,463 registers that differ from the revision's RTL, none in the
-fan-out of the one changed line, and writes no counterexample. Its verdict
-follows the draw of sampled points: revision 1 passes it under `--seed` 3 to
-6, and the signed-off base fails it in the same way, with the same 1,463
-registers, under `--seed` 1 to 3 (`runs/16-release-runs.rst`). The item
-stands in `signoff/pending` as a fault of the command. In its place stands the
-project's own sequential equivalence proof (`make rtl-equiv`,
-`scripts/rtl_equiv.tcl`), which found run 13's and run 15's revision 1
-netlists equivalent to their RTL from the reset state (566 s on run 15), and
-fails on the netlist with one gate of the change inverted (`make
+check reports 1,463 registers that differ from the revision's RTL and writes
+no counterexample. Its verdict follows the draw of sampled points on
+unchanged databases, and the signed-off base and revision 2 fail it the same
+way under other draws. Every failing draw lists the register port's state
+machine `u_regport.stage`, which synthesis recodes to one-hot under the RTL's
+register names, and the 43 registers that read it, while every passing draw
+proves all of them; the two machines correspond one to one from reset
+(`runs/19-rtl-draws.rst`). The check's help counts recoded machines among
+what it handles without a setting, so the item stands in `signoff/pending` as
+a fault of the command. In its place stands the project's own sequential
+equivalence proof (`make rtl-equiv`, `scripts/rtl_equiv.tcl`), which found
+revision 1's netlist equivalent to its RTL from the reset state (592 s in
+run 21), and fails on the netlist with one gate of the change inverted (`make
 rtl-equiv-bad`, counterexample at step 20). The proof did not decide revision
 1's RTL against the base netlist within its 20 minutes.
 
@@ -96,21 +115,29 @@ Open items, each in `signoff/pending` or listed here:
 
 - `rbf_slice_eco1:rtl`, above.
 - Revision 1 is released unsigned: its release run fails on that item only.
+- Synthesis recodes the register port's state machine; a later base revision
+  synthesized without state recoding would keep the RTL's encoding, which the
+  `rtl` check pairs by name (`runs/19-rtl-draws.rst`).
 - The flow and the hand-off Liberty models use the kit's standard-cell
   Liberty (revision 0.1.4), while sign-off times with an older copy
-  (revision 0.1.3); fast-corner hold reads about 0.035 ns worse with the
-  kit's Liberty (`runs/10-hand-off-views.rst`).
-- The block draws no density fill. The kit's density rules, run once on the
-  base of run 15 (`runs/16-release-runs.rst`), find the global minimum of
-  Activ (31.6% of 35%), Metal1 to Metal5 (25.0%, 12.2%, 16.4%, 11.9%, 9.6% of
-  35%) and TopMetal2 (0%, which belongs to the top) not reached; the SRAMs
-  are black boxes there and their own shapes are not counted. Sign-off's drc
-  does not run these rules unless asked.
+  (revision 0.1.3). The kit's input capacitance ranges lengthen chains of
+  small gates: fast-corner hold reads 0.016 ns worse in the view sessions, the `reg_req`
+  setup arc of the models 0.143 ns longer, and revision 2's flag path 0.272
+  ns worse than at sign-off (`runs/10-hand-off-views.rst`,
+  `runs/20-view-timing.rst`).
+- The block draws no density fill, and the chip top fills over it (integration
+  notes, section Density fill). The kit's density rules, run once on the base
+  of run 15 (`runs/16-release-runs.rst`), find the global minimum of Activ
+  (31.6% of 35%), Metal1 to Metal5 (25.0%, 12.2%, 16.4%, 11.9%, 9.6% of 35%)
+  and TopMetal2 (0%, which belongs to the top) not reached, with the SRAMs'
+  own shapes counted. Their 800 um coverage windows do not fit the 722 um
+  high die and are judged only on the chip. Sign-off's drc does not run these
+  rules unless asked.
 - Area to recover in a later revision: 4,861 tie cells, one for each tied pin
   (about 30,900 um2 if shared by eight), and the blocked SRAM side gaps and
   ends (0.21 mm2, 8% of the core).
 - The release runs leave out the kit's extra DRC rules (a release of over
-  10,000 cells); run 15's sign-off runs ran them and passed.
+  10,000 cells); run 21's sign-off runs ran them and passed.
 
 ## Tools
 
