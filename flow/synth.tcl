@@ -13,7 +13,10 @@ read_slang --threads 4 --top $design -G CHANNELS=$channels {*}$rtl_files
 hierarchy -check -top $design
 
 # generic
-synth -top $design -flatten -booth -run :fine
+# No state machine is extracted. With fsm -norecode the machine is still rebuilt by
+# fsm_map and its unused states dropped, and a recoded machine kept the RTL's register
+# names on flops holding other bits, which the sign-off equivalence check could not match.
+synth -top $design -flatten -booth -nofsm -run :fine
 opt -fast -full
 memory_map
 opt -full
