@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad pin-compare pin-compare-bad pin-reference sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -266,6 +266,29 @@ frozen-compare-bad:
 		grep '^FAIL' $$log | sed "s|^|$$case: |"; \
 	done
 
+# Outline, pins, pin order and SRAM places of a routed database against those of release
+# 1.1, which every later base keeps. The reference is written once from release 1.1's own
+# build (make pin-reference BUILD=<that build> SOURCE=<its commit>).
+PIN_REFERENCE := tests/cases/pins_release_1.1.txt
+pin-compare:
+	DATABASE=$(BUILD)/final/$(DESIGN).odb REFERENCE=$(PIN_REFERENCE) $(OPENROAD) scripts/pin_compare.tcl 2>&1 \
+		| tee $(BUILD)/final/pin_compare.log | grep -E '^(pins|FAIL)'
+
+pin-reference:
+	@test -n "$(SOURCE)" || { echo "pin-reference: name the build's commit in SOURCE"; exit 1; }
+	DATABASE=$(BUILD)/final/$(DESIGN).odb WRITE=$(PIN_REFERENCE) SOURCE="$(SOURCE)" $(OPENROAD) scripts/pin_compare.tcl \
+		2>&1 | grep -E '^pins'
+
+# one pin moved by a track in memory must fail the compare
+pin-compare-bad:
+	if DATABASE=$(BUILD)/final/$(DESIGN).odb REFERENCE=$(PIN_REFERENCE) CASE=tests/cases/pins_moved.tcl $(OPENROAD) \
+		scripts/pin_compare.tcl > $(BUILD)/final/pins_moved.log 2>&1; then \
+		echo "tests/cases/pins_moved.tcl: the compare passed a moved pin"; exit 1; \
+	fi
+	grep -q '^pins: [1-9][0-9]* differences' $(BUILD)/final/pins_moved.log \
+		|| { echo "tests/cases/pins_moved.tcl: the compare did not finish"; tail -n 5 $(BUILD)/final/pins_moved.log; exit 1; }
+	grep '^FAIL' $(BUILD)/final/pins_moved.log | sed 's|^|tests/cases/pins_moved.tcl: |'
+
 # Sequential equivalence of a revision's routed netlist with its RTL in mode func, from
 # the reset state, for sign-off's rtl check on revision 1 (signoff/pending). The bad case
 # turns one gate of the change into its complement, which the proof must catch.
@@ -310,7 +333,7 @@ views:
 # A clean build of the base and both revisions to GDS, a sign-off run on each, side by
 # side, and the project's own checks on each routed database, every one of them run even
 # after a failure.
-OWN_CHECKS := check-floorplan clock-report latency latency-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
+OWN_CHECKS := check-floorplan pin-compare clock-report latency latency-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
 	clock-report-bad check-floorplan-bad
 SIGNOFF_THREADS := 5
 signoff: gds $(REVISIONS)
@@ -328,7 +351,7 @@ signoff: gds $(REVISIONS)
 		echo "signoff $${job%%:*}: $$(tail -n 1 build/signoff/$${job%%:*}.log)"; \
 	done; \
 	$(MAKE) -k AUDIT_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/full/parasitics $(OWN_CHECKS) \
-		frozen-compare-bad START=$(BASE)/final/$(DESIGN).odb || status=1; \
+		frozen-compare-bad pin-compare-bad START=$(BASE)/final/$(DESIGN).odb || status=1; \
 	for revision in $(REVISIONS); do \
 		$(MAKE) -k BUILD=build/$$revision AUDIT_STAGE=final CLOCK_STAGE=final SIM_STAGE=final \
 			CLOCK_SPEF_DIR=build/signoff/$$revision/parasitics $(OWN_CHECKS) \
