@@ -131,41 +131,36 @@ proc read_load {net bit} {
     return [lindex $found 0]
 }
 
-# The page-0 decode of the register port, as synthesis built it: offset 0 or 1 in any page
-# is the NOR of address bits 1 to 3, and offset 0 is that net with bit 0 low. The page term
-# is added further down the read path.
+# The page-0 decode of the register port, as synthesis built it: offsets 0 and 1 in any
+# page are the NOR of address bits 1 to 3, and the read multiplexer ANDs that net with
+# address bit 0 or its inverse inside the AND terms of its AND-OR gates. The page term is
+# added further down the read path.
 proc offset_decode {} {
     set bits [lmap bit {0 1 2 3} {pin_net [register "access_address\\\[$bit\\\]_reg"] Q}]
     set low_pair [pin_net [gate_of sg13g2_nor3_* [lrange $bits 1 3]] Y]
     set inverted [pin_net [gate_of sg13g2_inv_* [lrange $bits 0 0]] Y]
-    set low_quad [pin_net [gate_of sg13g2_and2_* [list $inverted $low_pair]] X]
-    return [list [lindex $bits 0] $low_pair $low_quad]
+    return [list [lindex $bits 0] $inverted $low_pair]
 }
 
-# CONFIG bits 15:8 hold the revision. IDENT bit 9 reads the offset-0 decode, so bit 9 of
-# offsets 0 and 1 together reads the decode of both, with no gate added.
-proc revision_bit9 {} {
-    lassign [offset_decode] bit0 low_pair low_quad
-    set gate [read_load $low_quad 9]
-    set pin [input_on $gate $low_quad]
-    move_pin $gate $pin $low_pair
-    puts "eco: revision bit 9, [$gate getName]/$pin from [$low_quad getName] to [$low_pair getName]"
-}
-
-# The revision-1 bit 8 term is the AND of address bit 0 with the offset 0 or 1 decode. Its
-# address input goes to the nearest tie-low net, which leaves the term at 0.
-proc revision_clear_bit8 {} {
-    lassign [offset_decode] bit0 low_pair low_quad
-    set gate [read_load $low_pair 8]
-    set pin [input_on $gate $bit0]
+# the gate of one read bit whose AND term takes the decode of offsets 0 and 1 with a given
+# address bit 0 net, and the pin of that net
+proc offset_term {bit select} {
+    lassign [offset_decode] bit0 inverted low_pair
+    set gate [read_load $low_pair $bit]
+    set pin [input_on $gate $select]
     set other [input_on $gate $low_pair]
     if {[string index $pin 0] ne [string index $other 0] || [string index $pin 0] ni {A B}} {
         error "eco: $pin and $other of [$gate getName] are not one AND term"
     }
+    return [list $gate $pin]
+}
+
+# the output net of the tie cell of one master nearest to a pin
+proc nearest_tie {gate pin master output} {
     lassign [[$gate findITerm $pin] getAvgXY] found x y
     set nearest ""
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+        if {[[$inst getMaster] getName] eq $master} {
             lassign [$inst getLocation] tie_x tie_y
             set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
             if {$nearest eq "" || $distance < $best} {
@@ -174,7 +169,31 @@ proc revision_clear_bit8 {} {
             }
         }
     }
-    set tie [pin_net $nearest L_LO]
+    if {$nearest eq ""} {
+        error "eco: no $master in the database"
+    }
+    return [pin_net $nearest $output]
+}
+
+# CONFIG bits 15:8 hold the revision. IDENT bit 9 reads the AND of the offset 0 and 1
+# decode with address bit 0 low. Tying that address input high makes bit 9 of offsets 0
+# and 1 read 1, with no gate added.
+proc revision_bit9 {} {
+    global tie_high
+    lassign [offset_decode] bit0 inverted low_pair
+    lassign [offset_term 9 $inverted] gate pin
+    set tie [nearest_tie $gate $pin {*}$tie_high]
+    move_pin $gate $pin $tie
+    puts "eco: revision bit 9, [$gate getName]/$pin from [$inverted getName] to [$tie getName]"
+}
+
+# The bit 8 term of CONFIG is the AND of address bit 0 with the offset 0 and 1 decode. Its
+# address input goes to the nearest tie-low net, which leaves the term at 0.
+proc revision_clear_bit8 {} {
+    global tie_low
+    lassign [offset_decode] bit0 inverted low_pair
+    lassign [offset_term 8 $bit0] gate pin
+    set tie [nearest_tie $gate $pin {*}$tie_low]
     move_pin $gate $pin $tie
     puts "eco: revision bit 8, [$gate getName]/$pin from [$bit0 getName] to [$tie getName]"
 }

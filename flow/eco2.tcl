@@ -13,6 +13,16 @@ proc tap {net} {
     if {[dict size $loads] < $clock_fanout_limit} {
         return $net
     }
+
+    # a net tapped already hands out its buffer's output while that has room
+    set name eco2_tap_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    set tapped [[ord::get_db_block] findNet $name]
+    if {$tapped ne "NULL"} {
+        if {[llength [$tapped getITerms]] > $clock_fanout_limit} {
+            error "eco: $name drives the fanout limit already"
+        }
+        return $tapped
+    }
     set keys [lsort [dict keys $loads]]
     set moved [dict get $loads [lindex $keys 0]]
     foreach key $keys {
@@ -22,7 +32,6 @@ proc tap {net} {
             break
         }
     }
-    set name eco2_tap_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
     set tapped [new_net $name]
     add_cell sg13g2_buf_1 ${name}_gate [list A $net X $tapped]
     move_pin [$moved getInst] [[$moved getMTerm] getName] $tapped
@@ -62,6 +71,11 @@ set write_status [new_net eco2_write_status]
 add_cell sg13g2_and3_1 eco2_write_status_gate [list A [tap [pin_net [register access_valid_reg] Q]] \
     B [tap [pin_net [register access_write_reg] Q]] C $status X $write_status]
 
+# stage 2 of the port's sequence, in which the read register loads
+set loading [new_net eco2_loading]
+add_cell sg13g2_nor2b_1 eco2_loading_gate [list A [tap [pin_net [register {u_regport.stage\[0\]_reg}] Q]] \
+    B_N [tap [pin_net [register {u_regport.stage\[1\]_reg}] Q]] Y $loading]
+
 foreach {line sign own} {0 23 20 1 47 41} {
     set add [register "u_psum.add_sum\\\[$sign\\\]_reg"]
     set relay_sign [tap [pin_net [register "u_psum.relay_sum\\\[$sign\\\]_reg"] Q]]
@@ -88,18 +102,15 @@ foreach {line sign own} {0 23 20 1 47 41} {
         CLK [pin_net $add CLK] RESET_B [tap $core_reset] SCE [tap [pin_net $add SCE]] SCD [pin_net $add SCD]]]
     move_pin $add SCD $flag_net
 
-    # STATUS bit 4 + line reads the flag. The port's read register loads through a
-    # multiplexer whose select is the load condition, so the flag joins its data input.
+    # STATUS bit 4 + line reads the flag. The port's read register loads in stage 2 of the
+    # port's sequence and holds its output in every other, so the flag, gated by that stage
+    # and the STATUS decode, is ORed into its D input.
     set read [register "u_regport.core_read\\\[[expr {$line + 4}]\\\]_reg"]
-    set load [driver [pin_net $read D]]
-    if {![string match sg13g2_mux2_* [[$load getMaster] getName]] || [pin_net $load A0] ne [pin_net $read Q]} {
-        error "eco: [$read getName] does not load through a multiplexer that holds its output"
-    }
     set shown [new_net eco2_shown$line]
-    add_cell sg13g2_and2_1 eco2_shown${line}_gate [list A $status B $flag_net X $shown]
+    add_cell sg13g2_and3_1 eco2_shown${line}_gate [list A $status B $flag_net C $loading X $shown]
     set read_data [new_net eco2_read$line]
-    add_cell sg13g2_or2_1 eco2_read${line}_gate [list A [pin_net $load A1] B $shown X $read_data]
-    move_pin $load A1 $read_data
+    add_cell sg13g2_or2_1 eco2_read${line}_gate [list A [pin_net $read D] B $shown X $read_data]
+    move_pin $read D $read_data
 }
 
 # CONFIG bits 15:8 read 0x03
