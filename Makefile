@@ -290,8 +290,8 @@ pin-compare-bad:
 	grep '^FAIL' $(BUILD)/final/pins_moved.log | sed 's|^|tests/cases/pins_moved.tcl: |'
 
 # Sequential equivalence of a revision's routed netlist with its RTL in mode func, from
-# the reset state, for sign-off's rtl check on revision 1 (signoff/pending). The bad case
-# turns one gate of the change into its complement, which the proof must catch.
+# the reset state, kept beside sign-off's rtl check. The bad case turns one gate of the
+# change into its complement, which the proof must catch.
 EQUIV_REVISION ?= eco1
 EQUIV_DIR = build/$(EQUIV_REVISION)/rtl_equiv
 EQUIV_LIMIT = ulimit -v 12582912; TMPDIR=/tmp RTL_FILES="$(call revision_files,$(EQUIV_REVISION))"
