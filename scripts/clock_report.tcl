@@ -184,9 +184,12 @@ foreach net [$block getNets] {
     }
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set widest [expr {max($widest, [llength $sinks])}]
+    # A register's own leaf counts, not the trunk above a balance buffer that carries the
+    # register's name.
     foreach iterm $sinks {
         set name [[$iterm getInst] getName]
-        if {[lsearch -exact [lmap pattern $eco_patterns {string match $pattern $name}] 1] >= 0} {
+        if {[[[$iterm getInst] getMaster] isSequential] &&
+                [lsearch -exact [lmap pattern $eco_patterns {string match $pattern $name}] 1] >= 0} {
             set widest_eco [expr {max($widest_eco, [llength $sinks])}]
             if {[llength $sinks] > $eco_leaf_limit} {
                 fail "[$net getName] at an eco site drives [llength $sinks] sinks, over $eco_leaf_limit"

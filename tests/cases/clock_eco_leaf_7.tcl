@@ -10,7 +10,8 @@ foreach net [$block getNets] {
     set inputs [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     foreach iterm $inputs {
         set name [[$iterm getInst] getName]
-        if {[lsearch -exact [lmap pattern $eco_patterns {string match $pattern $name}] 1] >= 0} {
+        if {[[[$iterm getInst] getMaster] isSequential] &&
+                [lsearch -exact [lmap pattern $eco_patterns {string match $pattern $name}] 1] >= 0} {
             if {[llength $inputs] > [llength $sinks]} {
                 set leaf $net
                 set sinks $inputs
