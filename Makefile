@@ -368,10 +368,21 @@ picture:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
 		-rd def_file=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).def -rd png_file=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).png
 
+# A revision's added cells (red) and the registers that they feed (blue), in a window
+# around the added cells. Revision 1 is drawn at channel 2.
+eco_added_eco1 := ^eco1_ch2_
+eco_sites_eco1 := gen_channel..2..\.u_channel\.(term1|u_apod\.product|u_apod\.rounding_bit)
+eco_added_eco2 := ^eco2_,^overflow
+eco_sites_eco2 := u_psum\.add_sum,u_regport\.core_read
+eco-picture:
+	QT_QPA_PLATFORM=offscreen $$PYTHON_EXE -c 'import sys, runpy; sys.argv = ["picture"]; runpy.run_path("flow/eco_picture.py", \
+		init_globals={"def_file": "build/$(REVISION)/final/$(DESIGN).def", "png_file": "build/$(REVISION)/final/site.png", \
+		"added_patterns": r"$(eco_added_$(REVISION))", "site_patterns": r"$(eco_sites_$(REVISION))"})' | grep '^picture'
+
 # A revision's rtl, tb, model and cases are those of the base with eco/REVISION_*.patch
 # applied, and its cases are generated again by its own model. The tree is built beside
 # the old one and synchronized into it, so that its files change only where they differ.
-.PHONY: revision-tree revision-bad ci-revisions
+.PHONY: revision-tree revision-bad ci-revisions eco-picture
 REVISION ?= eco1
 REVISION_TREE = build/$(REVISION)/tree
 REVISION_PATCH = $(wildcard eco/$(REVISION)_*.patch)

@@ -303,13 +303,13 @@ netlist freeze.
        one-hot under the RTL's register names, and the 43 registers that read
        it, with no counterexample, and every passing draw proves them.
      - serious
-     - None in the design or the configurations: the check's help lists
-       recoded machines as handled, and ``[[retimed]]`` would give a false
-       reason. The row of revision 1 stays a fault of the command, and the
-       project's sequential proof stands in. Synthesis without recoding is a
-       finding for a later base revision.
-     - ``runs/19-rtl-draws.rst`` (21 draws over three configurations);
-       ``make rtl-equiv`` and ``make rtl-equiv-bad``
+     - Synthesis extracts no state machine (``synth -nofsm`` in
+       ``flow/synth.tcl``), so the flops ``u_regport.stage[1:0]`` hold the
+       RTL's two bits. The base was synthesized again from the same RTL and
+       frozen again for release 1.2, and both revisions were made again on
+       it. No ``[[retimed]]`` or other entry is used.
+     - ``runs/23-rtl-draws.rst`` (default and six other draws on each of the
+       three configurations); ``make rtl-equiv`` and ``make rtl-equiv-bad``
    * - E8
      - The hand-off view of revision 2 reads 0.72 ns of setup slack where
        sign-off gives +0.990 ns.
@@ -320,3 +320,20 @@ netlist freeze.
        integration notes give the largest model differences (``reg_req``
        setup arc 0.143 ns slow).
      - ``runs/20-view-timing.rst``
+   * - E9
+     - A base synthesized again moves what the chip top and the revisions
+       rely on: a pin, the pin order, the outline or an SRAM place can
+       change with a new cell area, a hold path can lose its margin, and the
+       ECO sites and the nets that the ECO stages look for can change.
+     - serious
+     - The floorplan, pin, grid and clock scripts are unchanged, and the
+       outline comes out the same from the new cell area. The pins, pin
+       order, outline and SRAM places of each routed database are compared
+       with release 1.1's. The ECO stages find their registers and read-path
+       gates by query and stop when a net is not where they expect it. Hold
+       is judged again at both corners by sign-off.
+     - ``make pin-compare`` on all three databases against
+       ``tests/cases/pins_release_1.1.txt``, and ``make pin-compare-bad``
+       with one pin moved by a track; sign-off's ``frozen`` and
+       ``slack`` checks; ``runs/22-new-base.rst`` and
+       ``runs/24-release-build.rst``

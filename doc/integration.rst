@@ -129,14 +129,14 @@ the block's area instead. The chip can't pass without that fill, because Activ
 and Metal1 to Metal5 are under their minimums over the block.
 
 The table gives the densities that the block leaves to the chip top. The
-figures for the whole block come from run 16, density rules on the base of run
-15 (Release runs and hand-off views of run 15, section Density). The block's
-GDS contains the SRAM layout, and these figures include the SRAMs. The other
-columns were measured with KLayout on the same GDS, and they give the same
-totals as the run. The layers were counted as the density rules count them
-(drawn and filler shapes less slits). The SRAM footprints are the six
-416.64 x 191.34 um outlines and take 18.35% of the die. A column is 800 um
-wide and spans the full die height.
+figures for the whole block come from the PDK's density rules on the base of
+release 1.2 (run 22). The block's GDS contains the SRAM layout, and these
+figures include the SRAMs. The other columns were measured with KLayout on
+release 1.1's GDS (run 16), whose totals were within 0.12 points of these on
+every layer, and were not measured again. The layers were counted as the
+density rules count them (drawn and filler shapes less slits). The SRAM
+footprints are the six 416.64 x 191.34 um outlines and take 18.35% of the
+die. A column is 800 um wide and spans the full die height.
 
 .. list-table::
    :header-rows: 1
@@ -151,49 +151,49 @@ wide and spans the full die height.
      - lowest column
    * - Activ
      - AFil.g 35%, AFil.g1 55%
-     - 31.61%
+     - 31.60%
      - 35.34%
      - 30.78%
      - AFil.g2 25%, AFil.g3 65%
      - 29.64%
    * - GatPoly
      - GFil.g 15%
-     - 22.66%
+     - 22.67%
      - 20.03%
      - 23.25%
      - none
      -
    * - Metal1
      - M1.j 35%, M1.k 60%
-     - 24.99%
+     - 24.96%
      - 38.62%
      - 21.92%
      - M1Fil.h 25%, M1Fil.k 75%
      - 22.12%
    * - Metal2
      - M2.j 35%, M2.k 60%
-     - 12.23%
+     - 12.12%
      - 37.39%
      - 6.58%
      - M2Fil.h 25%, M2Fil.k 75%
      - 10.80%
    * - Metal3
      - M3.j 35%, M3.k 60%
-     - 16.44%
+     - 16.33%
      - 41.06%
      - 10.90%
      - M3Fil.h 25%, M3Fil.k 75%
      - 13.62%
    * - Metal4
      - M4.j 35%, M4.k 60%
-     - 11.89%
+     - 11.77%
      - 47.81%
      - 3.81%
      - M4Fil.h 25%, M4Fil.k 75%
      - 10.06%
    * - Metal5
      - M5.j 35%, M5.k 60%
-     - 9.60%
+     - 9.49%
      - 23.16%
      - 6.56%
      - M5Fil.h 25%, M5Fil.k 75%
@@ -239,11 +239,13 @@ Activ and GatPoly fill needs area without cells. The rows are full of logic
 and filler cells. Fill therefore fits only in the gaps between the SRAMs, at
 the two ends of the SRAM row and in the die margins. The PDK's pattern places
 3.4 um squares on a 5 um pitch. With it, the gaps, the ends and the strip
-under the SRAMs take about 87,100 um2 of Activ fill. That raises the block
-from 31.61% to 34.95%. The rest of the die offers 38,800 um2 of room in all.
-These figures were counted on the GDS with the keep-outs of the PDK's fill
-macro. The macro itself was not run. The block reaches the 35% of AFil.g only
-just, and the chip top's other areas have to carry the margin. GatPoly needs
+under the SRAMs take about 87,100 um2 of Activ fill. That raised release
+1.1's block from 31.61% to 34.95%. The rest of the die offers 38,800 um2 of
+room in all. These figures were counted on release 1.1's GDS with the
+keep-outs of the PDK's fill macro and were not counted again on release 1.2,
+whose Activ density is 0.01 points lower. The macro itself was not run.
+Even with this fill the block stays just under the 35% of AFil.g, so the
+chip top's other areas have to carry the margin. GatPoly needs
 no fill.
 
 Metal1 to Metal5 can be filled across the logic region, where Metal2 to Metal5
@@ -301,13 +303,12 @@ places and every supply shape below TopMetal1.
    * - 2
      - sticky overflow flags OVERFLOW0 and OVERFLOW1 in STATUS bits 4 and 5,
        cleared by writing 1 and by core reset
-     - 29 cells beside the add stage at the slice centre and the register
+     - 30 cells beside the add stage at the slice centre and the register
        port: two new scan flops ``overflow[0]_reg`` and ``overflow[1]_reg``
        on the clock leaves of ``u_psum.add_sum[23]_reg`` and ``[47]_reg``,
        both in scan chain 3, six buffers that keep drivers within the fanout
-       limit, and 21 logic gates; the build of record needed no delay cells
-       for hold (an earlier build, run 13, added four); one input pin moved
-       in the read multiplexer for REVISION 0x03
+       limit, and 22 logic gates, with no delay cell for hold; one input pin
+       moved in the read multiplexer for REVISION 0x03
 
 Revision 2 adds two registers, both in the ``core_clk`` domain and reset by
 ``core_rst_n``. Scan chain 3 holds both and is two flops longer (961), so a

@@ -450,11 +450,26 @@ Bits 15:6 of STATUS read 0.
 Each revision has its own REVISION byte in CONFIG bits 15:8, 0x02 for revision
 1 and 0x03 for revision 2, while the base keeps 0x01 (section Registers of the
 interface specification). The byte is a constant in the read multiplexer. In
-the routed base, IDENT bit 9 is read through the offset-0 decode and CONFIG
-bit 8 through an AND of address bit 0 with the decode of offsets 0 and 1. Each
-revision therefore moves bit 9 to the decode of offsets 0 and 1, and revision
-1 also ties the address input of the bit 8 term low. No cell is added for the
-byte.
+the routed base, IDENT bit 9 is read through an AND term of the decode of
+offsets 0 and 1 with address bit 0 low, and CONFIG bit 8 through an AND term
+of the same decode with address bit 0 high. Each revision ties the address
+input of the bit 9 term high, so that bit 9 reads 1 at offsets 0 and 1, and
+revision 1 also ties the address input of the bit 8 term low. No cell is
+added for the byte.
+
+Netlist freeze
+--------------
+
+The revisions are made on a frozen base netlist. The first freeze (releases
+1.0 and 1.1) was synthesized with state machine extraction, which recoded the
+register port's sequence ``u_regport.stage`` to one-hot and kept the RTL's
+register names on flops that held other bits. Sign-off's equivalence of the
+routed netlist with the RTL then passed or failed with the draw of sampled
+points (design review, row E7). The base was therefore synthesized again from
+the same RTL without state machine extraction and frozen again for release
+1.2. Its outline, pins, pin order, SRAM places and power grid are those of
+release 1.1, and both revisions were made again as ECOs on its routed
+database.
 
 Floorplan
 =========
@@ -465,8 +480,9 @@ Outline and utilization
 The outline is a 5:1 rectangle, long side east-west, fixed at RTL freeze. The
 core area is sized so that the standard cells after scan replacement and the
 SRAMs fill 46% of it, which leaves room for the wiring of the trees and the
-partial-sum bus over a shallow block. The frozen netlist has 0.687 mm2 of
-cells after scan replacement (686,825 um2) and 6 SRAMs of 416.64 x 191.34 um
+partial-sum bus over a shallow block. The netlist of the first freeze has
+0.687 mm2 of cells after scan replacement (686,825 um2, and 686,917 um2 in
+the second, which gives the same outline) and 6 SRAMs of 416.64 x 191.34 um
 (0.478 mm2), so
 
 * core area = (0.687 + 0.478) / 0.46 = 2.533 mm2,
