@@ -336,4 +336,4 @@ netlist freeze.
        ``tests/cases/pins_release_1.1.txt``, and ``make pin-compare-bad``
        with one pin moved by a track; sign-off's ``frozen`` and
        ``slack`` checks; ``runs/22-new-base.rst`` and
-       ``runs/24-release-build.rst``
+       ``runs/25-release-build.rst``

@@ -101,9 +101,9 @@ The static IR drop limit of 3% of the supply covers the whole path from the
 bumps to the cells, so the block's drop and that of the chip top's grid add.
 The block takes 0.5% (6 mV at 1.2 V) from its TopMetal1 straps down to any
 cell and leaves 2.5% (30 mV) to the chip top, from the bumps to those straps.
-The block's own drop is 0.04% on ``VDD`` and 0.05% on ``VSS`` (sign-off of run
-09, fed from every TopMetal1 strap, at the workload's 72.3 mW), well inside
-its share.
+The block's own drop is 0.037% on ``VDD`` and 0.045% on ``VSS`` (sign-off of
+run 25, fed from every TopMetal1 strap, at the workload's 72.0 mW), well
+inside its share.
 
 Layers
 ------
@@ -284,6 +284,11 @@ pins, the pin order, the outline, the clock tree and the TopMetal1 straps of
 each revision to the base, and ``scripts/frozen_compare.tcl`` holds the SRAM
 places and every supply shape below TopMetal1.
 
+The base of release 1.2 was synthesized again from the same RTL. Its
+outline, pins, pin order and SRAM places are exactly those of release 1.1
+(``make pin-compare``), so a top built against release 1.1's abstract keeps
+its connections. Its timing views and internal timing are new.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
@@ -332,11 +337,16 @@ it, to 112% of the capacitance at the slow corner and 88% at the fast corner,
 and its model is written in a session that has only that corner loaded, from
 the functional constraints without port drivers, so the top adds its own
 drivers once. The models are timed with the kit's standard-cell Liberty,
-whose fast-corner hold reads 0.035 ns worse than the copy that sign-off reads
-(``runs/10-hand-off-views.rst``), so the top should keep that margin at the
-block's pins. The kit's revision gives every input pin a capacitance range,
-which lengthens chains of small gates more: the setup arc of ``reg_req`` is
-0.143 ns (slow) and 0.061 ns (fast) longer than with sign-off's copy, and
-every other arc differs by at most 29 ps (``runs/20-view-timing.rst``). Inside revision 2, the overflow flag path
-reads 0.272 ns less setup slack in the view session than at sign-off (0.718
-against 0.990 ns) for the same reason. That path is not part of a model.
+whose fast-corner hold read 0.035 ns worse than the copy that sign-off reads
+on release 1.1's views (``runs/10-hand-off-views.rst``), so the top should
+keep that margin at the block's pins. The kit's revision gives every input
+pin a capacitance range, which lengthens chains of small gates more. On
+release 1.1's models the setup arc of ``reg_req`` was 0.143 ns (slow) and
+0.061 ns (fast) longer than with sign-off's copy, and every other arc
+differed by at most 29 ps (``runs/20-view-timing.rst``). These differences
+were not measured again on release 1.2, whose register port was synthesized
+again. Inside revision 2, the worst setup path reads less slack in the view
+session than at sign-off (1.00 against 1.235 ns in release 1.2). In release
+1.1 the same kind of gap (0.718 against 0.990 ns on the overflow flag path)
+came from the Liberty's capacitance ranges; in release 1.2 the path was not
+read. That path is not part of a model.

@@ -41,3 +41,10 @@
 | 21-release-build, base | c526d51, RTL 62861ac | GDS, signoff run SIGNOFF PASS, signoff run --release SIGNOFF PASS | +1.433 | 0 | +0.050 (fast) | 0 | 0 markers | 832,523 | databases identical to run 17 |
 | 21-release-build, revision 1 | c526d51 | ECO stage, GDS, signoff run SIGNOFF OPEN (rtl), --release SIGNOFF FAIL (rtl), make rtl-equiv PASS | +1.427 | 0 | +0.050 (fast) | 0 | 0 markers | 835,016 | 210 added, 0 moved |
 | 21-release-build, revision 2 | c526d51 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS | +0.969 | 0 | +0.051 (fast) | 0 | 0 markers | 832,926 | 29 added, 0 moved |
+| 22-new-base, base | 9ab4f0f to b2e298a, RTL 62861ac | GDS, sign-off checks without drc, bench, coverage and mutants all passed | +1.470 | 0 | +0.066 (fast) | 0 | not run | 830,164 | 31,177 at synthesis, 42,446 placed; pins equal to release 1.1's |
+| 22-new-base, revisions | b2e298a | ECO stages failed on the new read path, then GDS; equiv, frozen, rtl and slack passed | +1.476, +1.235 | 0 | +0.061, +0.070 (fast) | 0 | not run | 832,657, 830,583 | 210 and 30 added, 0 moved |
+| 23-rtl-draws | databases of runs 22 and 25 | rtl check alone under seven draws on each configuration | | | | | | | 21 of 21 draws pass |
+| 24-first-release-build | 35c7279 | GDS, three signoff runs SIGNOFF PASS, own clock report failed on the base (a trunk taken for an eco leaf); --release SIGNOFF PASS on all three | +1.470, +1.476, +1.235 | 0 | +0.066, +0.061, +0.070 (fast) | 0 | 0 markers | 830,164 | databases identical to run 22 |
+| 25-release-build, base | b77c039, RTL 62861ac | GDS, signoff run SIGNOFF PASS, signoff run --release SIGNOFF PASS, own scripts pass | +1.470 | 0 | +0.066 (fast) | 0 | 0 markers | 830,164 | 31,177 at synthesis, 42,446 placed; databases identical to run 24 |
+| 25-release-build, revision 1 | b77c039 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS, make rtl-equiv PASS | +1.476 | 0 | +0.061 (fast) | 0 | 0 markers | 832,657 | 210 added, 0 moved |
+| 25-release-build, revision 2 | b77c039 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS | +1.235 | 0 | +0.070 (fast) | 0 | 0 markers | 830,583 | 30 added, 0 moved |
