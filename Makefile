@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad pin-compare pin-compare-bad pin-reference sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad pin-compare pin-compare-bad pin-reference power-breakdown power-breakdown-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -289,6 +289,24 @@ pin-compare-bad:
 		|| { echo "tests/cases/pins_moved.tcl: the compare did not finish"; tail -n 5 $(BUILD)/final/pins_moved.log; exit 1; }
 	grep '^FAIL' $(BUILD)/final/pins_moved.log | sed 's|^|tests/cases/pins_moved.tcl: |'
 
+# Power by group on a final database, at the activity, parasitics and port loads of its
+# sign-off run. The bad case's activity names no pin of the netlist and must fail.
+POWER_RUN ?= build/signoff/full
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+power-breakdown:
+	POWER_ODB=$(BUILD)/final/$(DESIGN).odb POWER_SPEF=$(POWER_RUN)/parasitics/typ_1p20V_25C.spef \
+		POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_RUN)/power/ports.sdc \
+		POWER_SIGNOFF_MW="$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(POWER_RUN)/report.json)" \
+		POWER_REPORT=$(BUILD)/final/power_breakdown.txt $(OPENROAD) scripts/power_breakdown.tcl \
+		> $(BUILD)/final/power_breakdown.log 2>&1 || { tail -n 3 $(BUILD)/final/power_breakdown.log; exit 1; }
+	grep -E '^(total|sign-off)' $(BUILD)/final/power_breakdown.txt
+
+power-breakdown-bad:
+	if $(MAKE) -s power-breakdown POWER_ACTIVITY=tests/cases/power_activity_foreign.tcl > $(BUILD)/final/power_bad.log 2>&1; then \
+		echo "tests/cases/power_activity_foreign.tcl: the breakdown passed an activity that sets no pin"; exit 1; \
+	fi
+	grep '^power breakdown: FAIL' $(BUILD)/final/power_bad.log | sed 's|^|tests/cases/power_activity_foreign.tcl: |'
+
 # Sequential equivalence of a revision's routed netlist with its RTL in mode func, from
 # the reset state, kept beside sign-off's rtl check. The bad case turns one gate of the
 # change into its complement, which the proof must catch.
@@ -351,10 +369,10 @@ signoff: gds $(REVISIONS)
 		echo "signoff $${job%%:*}: $$(tail -n 1 build/signoff/$${job%%:*}.log)"; \
 	done; \
 	$(MAKE) -k AUDIT_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/full/parasitics $(OWN_CHECKS) \
-		frozen-compare-bad pin-compare-bad START=$(BASE)/final/$(DESIGN).odb || status=1; \
+		frozen-compare-bad pin-compare-bad power-breakdown power-breakdown-bad START=$(BASE)/final/$(DESIGN).odb || status=1; \
 	for revision in $(REVISIONS); do \
 		$(MAKE) -k BUILD=build/$$revision AUDIT_STAGE=final CLOCK_STAGE=final SIM_STAGE=final \
-			CLOCK_SPEF_DIR=build/signoff/$$revision/parasitics $(OWN_CHECKS) \
+			CLOCK_SPEF_DIR=build/signoff/$$revision/parasitics POWER_RUN=build/signoff/$$revision $(OWN_CHECKS) power-breakdown \
 			frozen-compare START=$(BASE)/final/$(DESIGN).odb FINAL=build/$$revision/final/$(DESIGN).odb || status=1; \
 	done; \
 	$(MAKE) -k -j2 EQUIV_REVISION=eco1 rtl-equiv rtl-equiv-bad || status=1; \

@@ -29,8 +29,7 @@ foreach iterm $sram_clock_pins {
 }
 puts "cts: [llength $sram_clock_pins] sram clock pins off the register tree"
 
-# Leaves hold six sinks, not the eight that the fanout limit allows, so that every leaf at
-# an eco site has room for two new flops.
+# Leaves hold eight sinks, the fanout limit, and are cut to six at the eco sites below.
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
@@ -90,12 +89,17 @@ proc at_eco_site {iterm} {
     return 0
 }
 
-# Leaves at the eco sites keep six sinks at most. Each sink beyond six moves to the nearest
-# leaf within reach that still has room, so that a new flop can later join either one.
-# A leaf drives clock pins and the tree's dummy loads alone. A trunk net with a few buffers
-# on it is no leaf, since a register hung there would be clocked a nanosecond early.
+# Leaves at the eco sites keep six sinks at most, so that a new flop can later join one.
+# Each sink beyond six moves to the nearest leaf within reach that still has room, other
+# registers first, and a leaf that takes an eco register keeps to six from then on.
+# A leaf drives register clock pins and the tree's dummy loads alone. A trunk net with a few
+# buffers or clock gates on it is no leaf, since a register hung there would be clocked a
+# nanosecond early, and a buffer ahead of it would delay the gates' registers too.
 proc is_leaf {net} {
     foreach iterm [clock_sinks $net] {
+        if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
         if {[[$iterm getMTerm] getName] eq "CLK"} {
             continue
         }
@@ -118,57 +122,115 @@ foreach net [$block getNets] {
         dict set leaves $net [list [centre_of $driver] [llength [clock_sinks $net]] [expr {$eco > 0}]]
     }
 }
-# An eco leaf over the limit first loses its dummy load, which only trims the leaf's delay
-# by a few picoseconds.
+# A leaf over its limit first loses its dummy load, which only trims the leaf's delay by a
+# few picoseconds.
 set moved 0
 set unloaded 0
+set split_count 0
 dict for {net entry} $leaves {
     lassign $entry position count eco
-    if {!$eco || $count <= $eco_leaf_limit} {
+    set limit [expr {$eco ? $eco_leaf_limit : $clock_fanout_limit}]
+    if {$count <= $limit} {
         continue
     }
-    set registers [lmap iterm [clock_sinks $net] {expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}}]
     foreach iterm [clock_sinks $net] {
-        if {[[$iterm getMTerm] getName] ne "CLK" && $count > $eco_leaf_limit} {
+        if {[[$iterm getMTerm] getName] ne "CLK" && $count > $limit} {
             odb::dbInst_destroy [$iterm getInst]
             incr count -1
             incr unloaded
         }
     }
-    set entry [lreplace $entry 1 1 $count]
-    dict set leaves $net $entry
-    if {$count <= $eco_leaf_limit} {
+    dict set leaves $net [lreplace $entry 1 1 $count]
+    if {$count <= $limit} {
         continue
     }
-    set far_first [lsort -integer -decreasing -index 0 [lmap iterm $registers {
-        lassign [centre_of $iterm] x y
-        list [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}] $iterm
-    }]]
-    foreach far [lrange $far_first 0 [expr {$count - $eco_leaf_limit - 1}]] {
-        set iterm [lindex $far 1]
+    if {!$eco} {
+        error "cts: [$net getName] drives $count registers"
+    }
+    set candidates {}
+    foreach kind {0 1} {
+        set far_first {}
+        foreach iterm [clock_sinks $net] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [at_eco_site $iterm] == $kind} {
+                lassign [centre_of $iterm] x y
+                lappend far_first [list [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}] $iterm]
+            }
+        }
+        lappend candidates {*}[lmap far [lsort -integer -decreasing -index 0 $far_first] {lindex $far 1}]
+    }
+    foreach iterm $candidates {
+        if {$count <= $eco_leaf_limit} {
+            break
+        }
+        set register_eco [at_eco_site $iterm]
         lassign [centre_of $iterm] x y
         set best NULL
         set best_distance [expr {$eco_leaf_reach * $dbu}]
         dict for {other other_entry} $leaves {
-            lassign $other_entry other_position other_count
+            lassign $other_entry other_position other_count other_eco
+            set limit [expr {$other_eco || $register_eco ? $eco_leaf_limit : $clock_fanout_limit}]
             set distance [expr {abs($x - [lindex $other_position 0]) + abs($y - [lindex $other_position 1])}]
-            if {$other ne $net && $other_count < $eco_leaf_limit && $distance < $best_distance} {
+            if {$other ne $net && $other_count < $limit && $distance < $best_distance} {
                 set best $other
                 set best_distance $distance
             }
         }
         if {$best eq "NULL"} {
-            error "cts: no leaf within $eco_leaf_reach um takes [[$iterm getInst] getName] from [$net getName]"
+            continue
         }
         $iterm disconnect
         $iterm connect $best
-        dict set leaves $best [lreplace [dict get $leaves $best] 1 2 [expr {[lindex [dict get $leaves $best] 1] + 1}] 1]
+        lassign [dict get $leaves $best] best_position best_count best_eco
+        dict set leaves $best [list $best_position [expr {$best_count + 1}] [expr {$best_eco || $register_eco}]]
+        incr count -1
         incr moved
     }
-    dict set leaves $net [lreplace $entry 1 1 $eco_leaf_limit]
+    dict set leaves $net [lreplace [dict get $leaves $net] 1 1 $count]
+    if {$count <= $eco_leaf_limit} {
+        continue
+    }
+
+    # No leaf nearby has room, so the sinks left over go to a new leaf buffer of the same
+    # kind beside them, on the same parent net, which keeps their arrival.
+    set leaf_buffer [[driver_of $net] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    if {[llength [clock_sinks $parent]] >= $clock_fanout_limit} {
+        error "cts: no leaf within $eco_leaf_reach um takes a sink from [$net getName], and its parent is full"
+    }
+    set name "[$net getName]_split"
+    set split [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set split_net [odb::dbNet_create $block $name]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect $parent
+    [$split findITerm X] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    set split_eco 0
+    set taken 0
+    foreach iterm $candidates {
+        if {$count <= $eco_leaf_limit} {
+            break
+        }
+        if {[$iterm getNet] ne $net} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $split_net
+        lassign [centre_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        set split_eco [expr {$split_eco || [at_eco_site $iterm]}]
+        incr count -1
+        incr taken
+    }
+    $split setLocation [expr {$sum_x / $taken}] [expr {$sum_y / $taken}]
+    $split setPlacementStatus PLACED
+    dict set leaves $split_net [list [list [expr {$sum_x / $taken}] [expr {$sum_y / $taken}]] $taken $split_eco]
+    dict set leaves $net [lreplace [dict get $leaves $net] 1 1 $count]
+    incr split_count
 }
 global_connect
-puts "cts: $unloaded dummy loads taken off and $moved sinks moved off full leaves at the eco sites"
+puts "cts: $unloaded dummy loads taken off, $moved sinks moved off full leaves at the eco sites and $split_count leaves split"
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -320,7 +382,8 @@ foreach buffer $buffers entry $best {
 # The builder balances the gated branches and some leaves coarsely, so registers behind
 # them come up to 0.4 ns apart. Each clock gate, and each ungated leaf buffer, whose
 # earliest register is more than the window ahead of the latest gets buffers in front of
-# its clock input. The buffers are counted at 0.12 ns each and measured again each round.
+# its clock input. The first round counts a buffer at 0.12 ns, and later rounds at the
+# delay measured on the points delayed before.
 # A register on a trunk net, or on a leaf that also feeds an SRAM's clock buffer, is
 # delayed at its own clock pin, since a buffer ahead of the driver would delay the whole
 # subtree below it.
@@ -395,6 +458,8 @@ proc clock_arrival {iterm} {
 
 set balance_master [[ord::get_db] findMaster $balance_buffer]
 set added 0
+set step 0.12
+set delayed {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
     set spans {}
@@ -404,20 +469,35 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         dict set spans $point [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
         set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
     }
-    set floor [expr {$latest - $balance_window}]
-    set round_added 0
 
-    # A point is delayed only as far as its own latest register stays ahead of the latest
-    # one, since a leaf with far sinks would otherwise become the new latest and every other
-    # point would chase it.
+    # The target is the latest register of the first round. A point that overshoots it is
+    # left where it is, since every other point would otherwise chase it. The delay of one
+    # buffer is measured on the points delayed in the round before.
+    if {$round == 0} {
+        set target $latest
+    }
+    set shifts {}
+    foreach {point first count} $delayed {
+        lappend shifts [expr {([lindex [dict get $spans $point] 0] - $first) / $count}]
+    }
+    if {[llength $shifts] > 0} {
+        set step [expr {max(0.05, [tcl::mathop::+ {*}$shifts] / [llength $shifts])}]
+    }
+    set floor [expr {$target - $balance_window}]
+    set round_added 0
+    set delayed {}
+
+    # A point is delayed only as far as its own latest register stays ahead of the target,
+    # since a leaf with far sinks would otherwise become the new latest.
     dict for {point span} $spans {
         lassign $span first last
-        set room [expr {int(floor(($latest - $last) / 0.12))}]
+        set room [expr {int(floor(($target - $last) / $step))}]
         if {$first >= $floor || $room < 1} {
             continue
         }
         lassign $point inst pin_name
-        set count [expr {min($balance_chain, $room, max(1, int(ceil(($floor + $balance_slack - $first) / 0.12))))}]
+        set count [expr {min($balance_chain, $room, max(1, int(ceil(($floor + $balance_slack - $first) / $step))))}]
+        lappend delayed $point $first $count
         for {set index 0} {$index < $count} {incr index} {
             set input [$inst findITerm $pin_name]
             set feed [$input getNet]
@@ -436,7 +516,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         }
     }
     set earliest [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex $span 0}]]
-    puts [format "cts: balance round %d, registers %.3f to %.3f ns, %d buffers added" $round $earliest $latest $round_added]
+    puts [format "cts: balance round %d, registers %.3f to %.3f ns, %.3f ns a buffer, %d buffers added" $round $earliest $latest $step $round_added]
     if {$round_added == 0} {
         break
     }
@@ -456,6 +536,25 @@ report_worst_slack -min
 progress "repair"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+
+# Cells with slack to spare are downsized for power, except in the fan-in cones of the eco
+# endpoints, because revision 2's flags lengthen the add stage's path and an eco may not
+# resize base cells.
+set eco_cone {}
+foreach cell [get_fanin -to [get_pins -of_objects [get_cells $eco_endpoints] -filter "direction == input"] -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend eco_cone $inst
+    }
+}
+puts "cts: [llength $eco_cone] cells in the eco endpoint cones kept"
+repair_timing -recover_power 100 -setup_margin $setup_margin
+foreach inst $eco_cone {
+    $inst setDoNotTouch 0
+}
+report_worst_slack -max
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 progress "repaired"
 global_connect

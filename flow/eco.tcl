@@ -156,11 +156,14 @@ proc offset_term {bit select} {
 }
 
 # the output net of the tie cell of one master nearest to a pin
+# The shared tie nets leave room for one more load, but a stage that runs after another
+# may find one full, so a net at the fanout limit is passed over.
 proc nearest_tie {gate pin master output} {
+    global clock_fanout_limit
     lassign [[$gate findITerm $pin] getAvgXY] found x y
     set nearest ""
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
+        if {[[$inst getMaster] getName] eq $master && [llength [[[$inst findITerm $output] getNet] getITerms]] <= $clock_fanout_limit} {
             lassign [$inst getLocation] tie_x tie_y
             set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
             if {$nearest eq "" || $distance < $best} {

@@ -28,7 +28,9 @@ foreach inst [$block getInsts] {
 set sram_count [llength $srams]
 set target_core_area [expr {($cell_area + $sram_count * $sram_area) / $utilization}]
 
-# outline of ratio 5:1 whose core rows give the target area most closely
+# Outline of ratio 5:1 whose core rows gave the target area most closely at RTL freeze.
+# The outline is frozen since then, so the rows are a setting, and the rows that this
+# netlist's own area would give are only reported.
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set best_error inf
@@ -39,9 +41,12 @@ for {set rows 100} {$rows < 400} {incr rows} {
     set error [expr {abs($core_width * $rows * $row_height - $target_core_area)}]
     if {$error < $best_error} {
         set best_error $error
-        set best_rows $rows
+        set area_rows $rows
     }
 }
+set best_rows $core_rows
+puts [format "floorplan: %.0f um2 of cells and %d srams would give %d rows, the frozen outline has %d" \
+    $cell_area $sram_count $area_rows $best_rows]
 set die_height [expr {$best_rows * $row_height + 2 * $margin_y}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set core_right [expr {$margin_x + floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]

@@ -43,6 +43,7 @@ set port_chain 7
 # floorplan
 set utilization 0.46
 set aspect_ratio 5.0
+set core_rows 187
 set core_margin 7.56
 set site CoreSite
 set sram_orientation MX
@@ -74,12 +75,15 @@ set clock_bottom_layer Metal3
 # placement
 set place_density 0.45
 set eco_padding 4
+set tie_share_pins 7
+set tie_share_reach 50
 set port_buffer sg13g2_buf_2
 set slew_margin 20
 set cap_margin 20
 set max_wire_length 400
 set setup_margin 0.2
 set eco_patterns {*.u_channel.product* *.u_channel.term* u_psum.add_* u_regfile.status*}
+set eco_endpoints {*u_psum.add_sum* *u_trunc.newer* u_regport.core_read* u_regfile.status*}
 set band_rows 16
 set band_groups {
     0.0 0 {u_psum.input_*}
@@ -96,7 +100,7 @@ for {set pair 0} {$pair < $channels / 2} {incr pair} {
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_fanout_limit 8
-set clock_cluster_size 6
+set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set eco_leaf_limit 6
