@@ -337,3 +337,78 @@ netlist freeze.
        with one pin moved by a track; sign-off's ``frozen`` and
        ``slack`` checks; ``runs/22-new-base.rst`` and
        ``runs/25-release-build.rst``
+
+Findings on the power and area recovery
+---------------------------------------
+
+The recovery plan of release 1.3 (power and cell area lowered in the frozen
+outline, pins, SRAM places and function) was reviewed in the same way, against
+the budgets, the ECO rules and the sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1
+     - One sample-phase enable for every gated stage breaks the chain, the
+       apodization and the tree. The upstream sum arrives at local phase 2
+       while a partial-sum gate opens at phase 0, so it is never taken. The
+       apodization takes line 0 and line 1 in consecutive clocks and would
+       lose one, and the tree's levels advance one clock apart.
+     - serious
+     - Each gated stage has its own enable (specification, section
+       Clocking): the apodization stages open in two consecutive phases, one
+       phase later per stage, and the focus and window registers in the
+       slots that write them. The partial-sum stages, the truncation stage
+       and the trees stay ungated.
+     - Locked bench, its upstream phase-offset runs included, on the RTL
+       and on both netlists (sign-off ``bench`` and ``gatesim``); ``equiv``
+       and ``rtl`` on all three configurations (``runs/29-release-build.rst``).
+       The bench fails with the product stage opened at phases 1 and 3, and
+       with the offset register opened in slot 3 alone (``runs/28-gated-base.rst``)
+   * - P2
+     - Revision 2's flags on a gated leaf. A STATUS clear, high for one core
+       clock, lands while the gate is closed, so the netlist keeps a flag that
+       the RTL clears and ``equiv`` fails.
+     - serious
+     - The add stage and its leaf stay ungated, and the ECO stage hangs the
+       flags on the leaf of ``u_psum.add_sum[23]_reg``, which no clock gate
+       drives.
+     - Revision 2's ``equiv``, ``rtl`` and ``gatesim`` and its bench's
+       clear runs (``runs/29-release-build.rst``)
+   * - P3
+     - Shared ties leave the ECO tie moves at fanout 9. With ties packed 8 to
+       a cell, revision 1 moves two address inputs to the nearest tie nets,
+       which then hold 9 loads against the cells' limit of 8.
+     - serious
+     - A shared tie holds at most 7 pins within 50 um, and the ECO stages
+       pass over a tie net that already holds 8 loads.
+     - Sign-off ``electrical`` on both revisions; the tie fanout histogram
+       in ``runs/28-gated-base.rst``
+   * - P4
+     - The 0.4 ns setup floor is less than revision 2's flag path adds.
+       Downsizing the add stage to 0.4 ns leaves the revision at about
+       -0.06 ns, and an ECO may not resize base cells.
+     - serious
+     - The fan-in cones of the ECO endpoints (add stage, truncation stage,
+       status and read registers) are held out of downsizing, and both ECO
+       stages ran on the candidate base before it was adopted.
+     - Both revisions' setup slack on the candidate base
+       (``runs/28-gated-base.rst``) and at sign-off
+       (``runs/29-release-build.rst``)
+   * - P5
+     - The area budget did not add up. Revision 1 adds 2,493 um2, so the
+       base needs 787,500 um2. Shared ties give 30,500 and leaves of 8 remove
+       about 280 leaf buffers (about 5,000 um2), not 700, and clock gating
+       adds cells.
+     - serious
+     - The budget is written per step, and the cell area is counted by
+       origin before and after each candidate.
+     - ``scripts/cell_origin.tcl`` on release 1.2's base and on each
+       candidate (``runs/27-flow-recovery.rst``,
+       ``runs/28-gated-base.rst``)

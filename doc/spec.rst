@@ -471,6 +471,13 @@ the same RTL without state machine extraction and frozen again for release
 release 1.1, and both revisions were made again as ECOs on its routed
 database.
 
+The third freeze (release 1.3) clocks the stages that take a new value once
+or twice per output sample through clock gates (section Clocking), because
+their clock pins and leaves spent most of the block's power (run 26). The
+function at the ports, the register map and the outline are unchanged. Both
+revisions were made again as ECOs on this base, with their patches applying
+to the new RTL unchanged.
+
 Floorplan
 =========
 
@@ -492,8 +499,10 @@ the second, which gives the same outline) and 6 SRAMs of 416.64 x 191.34 um
 * core 3,594.24 x 706.86 um (2.541 mm2, utilization 45.9%), die 3,609.90 x
   721.98 um (2.606 mm2).
 
-The floorplan script derives these figures again from the scan netlist on
-every run and prints them.
+The outline is frozen since, so the floorplan script takes the 187 rows as a
+setting and prints the rows that the netlist's own area would give. The
+clock-gated netlist of the third freeze has 670,003 um2 of cells after scan
+replacement, which would give 185 rows, so it starts at 45.2%.
 
 SRAM row
 --------
@@ -606,7 +615,38 @@ bypassed when ``scan_mode`` is high.
 
 The shadow and active register banks are clocked through instantiated clock
 gates (``rbf_clock_gate``), whose test enable is ``scan_en``, so that every
-register is clocked during shift.
+register is clocked during shift. The datapath stages that take a new value
+only in some clocks of the four-clock sample period are gated the same way,
+each by its own enable, so that a stage sees an edge only in a clock that
+writes it:
+
+=====================  ==================================  =====================================
+stage                  registers                           enable in the clock before the edge
+=====================  ==================================  =====================================
+window, newest word    ``top``, its odd flag and phase     a top word is captured
+window, middle word    ``middle``                          a top word with shift, or a middle word
+window, oldest word    ``bottom``                          a top word with shift, or a bottom word
+focus, write count     ``write_count``, ``base``           ``sample_valid``, or reset
+focus, rate            ``rate``                            output period in slots 0 and 3, or slot 2 at line start
+focus, position        ``position``                        output period in slot 1, or slot 2 in an output period or at line start
+focus, carry           step carry                          output period in slots 1 and 3
+focus, offset          ``offset``                          slots 3 and 0
+focus, line pointers   address, phase and shift of a line  slot 0 for line 0, slot 1 for line 1
+apodization operands   ``operand``, ``gain``               phases 3 and 0 (line 0, then line 1)
+apodization rows       product sum and carry rows          phases 0 and 1
+apodized product       ``product``                         phases 1 and 2
+=====================  ==================================  =====================================
+
+The truncation stage, the adder trees and the partial-sum stages stay on the
+free-running clock. The upstream sum arrives at any phase, and revision 2's
+flags join the add stage's clock leaf and clear in any clock. The trees and
+the truncation stage spend less than 2 mW each at the workload (run 26).
+
+The tree's leaves carry up to 8 register clock pins, the cells' fanout limit.
+Leaves that hold an ECO site register keep at most 6, so that each has room for
+two new flops. A sink beyond six moves to the nearest leaf within 150 um with
+room, and where none has room, the rest go to a new leaf buffer of the same
+kind on the same parent net.
 
 Scan
 ====

@@ -65,14 +65,11 @@ foreach {fraction layer patterns} $band_groups {
         [llength $insts] $fraction [expr {$width / double($dbu)}]]
 }
 
-# The ci flow judges legality and constraints only, so it leaves timing and routability out.
-# The timing-driven passes weigh nets from a virtual repair that is undone afterwards,
-# since buffers kept from an early, spread-out placement mend wires that are short once
-# the placement converges. The placement stage buffers what still breaks a limit.
+# the ci flow judges legality and constraints only, so it leaves timing and routability out
 if {$flow_mode eq "ci"} {
     set modes {}
 } else {
-    set modes {-timing_driven -routability_driven -keep_resize_below_overflow 0}
+    set modes {-timing_driven -routability_driven}
 }
 global_placement -density $place_density {*}$modes
 

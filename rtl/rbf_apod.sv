@@ -1,6 +1,7 @@
 module rbf_apod (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [1:0]  phase,
     input  logic        line_start,
     input  logic        line_late,
@@ -20,6 +21,9 @@ module rbf_apod (
     logic [21:0] row_carry;
     logic [21:0] full_product;
     (* keep *) logic rounding_bit;
+    logic        operand_clk;
+    logic        row_clk;
+    logic        product_clk;
 
     // outputs left before the aperture opens, counted where the products pass
     always_ff @(posedge clk or negedge rst_n) begin
@@ -32,8 +36,30 @@ module rbf_apod (
         end
     end
 
-    // line 0 in one clock, line 1 in the next
-    always_ff @(posedge clk) begin
+    // Line 0 in one clock, line 1 in the next. Each stage is clocked only in those two
+    // clocks, one clock later than the stage before it.
+    rbf_clock_gate u_operand_gate (
+        .clk(clk),
+        .enable(phase == 2'd3 || phase == 2'd0),
+        .scan_en(scan_en),
+        .gated_clk(operand_clk)
+    );
+
+    rbf_clock_gate u_row_gate (
+        .clk(clk),
+        .enable(phase == 2'd0 || phase == 2'd1),
+        .scan_en(scan_en),
+        .gated_clk(row_clk)
+    );
+
+    rbf_clock_gate u_product_gate (
+        .clk(clk),
+        .enable(phase == 2'd1 || phase == 2'd2),
+        .scan_en(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
         operand <= (phase == 2'd3) ? line0 : line1;
         gain <= (remaining == 13'd0) ? weight : 8'd0;
     end
@@ -49,9 +75,12 @@ module rbf_apod (
         .carry(product_carry)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
         row_sum <= product_sum;
         row_carry <= product_carry;
+    end
+
+    always_ff @(posedge product_clk) begin
         full_product <= row_sum + row_carry;
     end
 

@@ -123,6 +123,7 @@ module rbf_channel (
     rbf_focus u_focus (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .slot(slot),
         .slot_restart(adc_valid_in),
         .sample_valid(sample_valid),
@@ -265,6 +266,7 @@ module rbf_channel (
 
     rbf_window u_window0 (
         .clk(clk),
+        .scan_en(scan_en),
         .load_top(capture_tag.kind == KIND_TOP && !capture_tag.line),
         .load_middle(capture_tag.kind == KIND_MIDDLE && !capture_tag.line),
         .load_bottom(capture_tag.kind == KIND_BOTTOM && !capture_tag.line),
@@ -279,6 +281,7 @@ module rbf_channel (
 
     rbf_window u_window1 (
         .clk(clk),
+        .scan_en(scan_en),
         .load_top(capture_tag.kind == KIND_TOP && capture_tag.line),
         .load_middle(capture_tag.kind == KIND_MIDDLE && capture_tag.line),
         .load_bottom(capture_tag.kind == KIND_BOTTOM && capture_tag.line),
@@ -313,6 +316,7 @@ module rbf_channel (
     rbf_apod u_apod (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .phase(phase),
         .line_start(period_start),
         .line_late(period_late),

@@ -1,6 +1,7 @@
 module rbf_focus (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [3:0]  slot,
     input  logic        slot_restart,
     input  logic        sample_valid,
@@ -50,13 +51,28 @@ module rbf_focus (
     logic [12:0] lag_sum;
     logic [12:0] checked;
     logic [28:0] loaded_rate;
+    logic        count_clk;
+    logic        rate_clk;
+    logic        position_clk;
+    logic        carry_clk;
+    logic        offset_clk;
+    logic        line0_clk;
+    logic        line1_clk;
 
-    // write count and line base
-    always_ff @(posedge clk or negedge rst_n) begin
+    // write count and line base, once per sample; the gate also opens in reset, as in the
+    // channel banks
+    rbf_clock_gate u_count_gate (
+        .clk(clk),
+        .enable(sample_valid || !rst_n),
+        .scan_en(scan_en),
+        .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_count <= '0;
             base <= '0;
-        end else if (sample_valid) begin
+        end else begin
             write_count <= write_count + 13'd1;
             if (sample_start) begin
                 base <= write_count + 13'd2;
@@ -97,9 +113,34 @@ module rbf_focus (
     // sign is bit 11. The saturation then never waits for a 21-bit carry.
     assign rate_high_sum = step_sum[11:0];
 
+    // Rate, position and carry each take their clock only in the slots that write them.
+    // The slot is one-hot, so each body needs only the slot that tells its writes apart.
+    rbf_clock_gate u_rate_gate (
+        .clk(clk),
+        .enable((line_output && (slot[0] || slot[3])) || (slot[2] && line_start)),
+        .scan_en(scan_en),
+        .gated_clk(rate_clk)
+    );
+
+    rbf_clock_gate u_position_gate (
+        .clk(clk),
+        .enable((slot[1] && line_output) || (slot[2] && (line_start || line_output))),
+        .scan_en(scan_en),
+        .gated_clk(position_clk)
+    );
+
+    rbf_clock_gate u_carry_gate (
+        .clk(clk),
+        .enable(line_output && (slot[1] || slot[3])),
+        .scan_en(scan_en),
+        .gated_clk(carry_clk)
+    );
+
     // the rate is held within 0 and 1.0
-    always_ff @(posedge clk) begin
-        if (slot[0] && line_output) begin
+    always_ff @(posedge rate_clk) begin
+        if (slot[2]) begin
+            rate <= loaded_rate;
+        end else if (slot[0]) begin
             if (rate_high_sum[11]) begin
                 rate <= '0;
             end else if (rate_high_sum > 12'd128 || (rate_high_sum == 12'd128 && rate[20:0] != 21'd0)) begin
@@ -107,21 +148,23 @@ module rbf_focus (
             end else begin
                 rate[28:21] <= rate_high_sum[7:0];
             end
+        end else begin
+            rate[20:0] <= step_sum[20:0];
         end
-        if (slot[1] && line_output) begin
-            position[20:0] <= step_sum[20:0];
-            step_carry <= step_sum[21];
-        end
+    end
+
+    always_ff @(posedge position_clk) begin
         if (slot[2] && line_start) begin
             position <= start_position;
-            rate <= loaded_rate;
-        end else if (slot[2] && line_output) begin
+        end else if (slot[2]) begin
             position[40:21] <= step_sum[19:0];
+        end else begin
+            position[20:0] <= step_sum[20:0];
         end
-        if (slot[3] && line_output) begin
-            rate[20:0] <= step_sum[20:0];
-            step_carry <= step_sum[21];
-        end
+    end
+
+    always_ff @(posedge carry_clk) begin
+        step_carry <= step_sum[21];
     end
 
     // pointer, phase and top word of each line, one adder shared by both lines
@@ -129,20 +172,41 @@ module rbf_focus (
     assign offset_sum = position[40:25] + steer;
     assign address_sum = base + offset[15:3];
 
-    always_ff @(posedge clk) begin
-        if (slot[3] || slot[0]) begin
-            offset <= offset_sum;
-        end
-        if (slot[0]) begin
-            address0 <= address_sum;
-            phase0 <= offset[2:0];
-            shift0 <= address_sum[9:1] != address0[9:1];
-        end
-        if (slot[1]) begin
-            address1 <= address_sum;
-            phase1 <= offset[2:0];
-            shift1 <= address_sum[9:1] != address1[9:1];
-        end
+    rbf_clock_gate u_offset_gate (
+        .clk(clk),
+        .enable(slot[3] || slot[0]),
+        .scan_en(scan_en),
+        .gated_clk(offset_clk)
+    );
+
+    rbf_clock_gate u_line0_gate (
+        .clk(clk),
+        .enable(slot[0]),
+        .scan_en(scan_en),
+        .gated_clk(line0_clk)
+    );
+
+    rbf_clock_gate u_line1_gate (
+        .clk(clk),
+        .enable(slot[1]),
+        .scan_en(scan_en),
+        .gated_clk(line1_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
+        offset <= offset_sum;
+    end
+
+    always_ff @(posedge line0_clk) begin
+        address0 <= address_sum;
+        phase0 <= offset[2:0];
+        shift0 <= address_sum[9:1] != address0[9:1];
+    end
+
+    always_ff @(posedge line1_clk) begin
+        address1 <= address_sum;
+        phase1 <= offset[2:0];
+        shift1 <= address_sum[9:1] != address1[9:1];
     end
 
     assign top0 = address0[9:1];

@@ -1,5 +1,6 @@
 module rbf_window (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        load_top,
     input  logic        load_middle,
     input  logic        load_bottom,
@@ -17,24 +18,45 @@ module rbf_window (
     logic [23:0] top;
     logic        top_odd;
     logic [2:0]  index;
+    logic        top_clk;
+    logic        middle_clk;
+    logic        bottom_clk;
+
+    // each word is clocked only when it loads or shifts
+    rbf_clock_gate u_top_gate (
+        .clk(clk),
+        .enable(load_top),
+        .scan_en(scan_en),
+        .gated_clk(top_clk)
+    );
+
+    rbf_clock_gate u_middle_gate (
+        .clk(clk),
+        .enable((load_top && shift) || load_middle),
+        .scan_en(scan_en),
+        .gated_clk(middle_clk)
+    );
+
+    rbf_clock_gate u_bottom_gate (
+        .clk(clk),
+        .enable((load_top && shift) || load_bottom),
+        .scan_en(scan_en),
+        .gated_clk(bottom_clk)
+    );
 
     // words t-2, t-1 and t, each holding the even sample low and the odd sample high
-    always_ff @(posedge clk) begin
-        if (load_top) begin
-            top <= word;
-            top_odd <= odd;
-            phase_out <= phase_in;
-            if (shift) begin
-                middle <= top;
-                bottom <= middle;
-            end
-        end
-        if (load_middle) begin
-            middle <= word;
-        end
-        if (load_bottom) begin
-            bottom <= word;
-        end
+    always_ff @(posedge top_clk) begin
+        top <= word;
+        top_odd <= odd;
+        phase_out <= phase_in;
+    end
+
+    always_ff @(posedge middle_clk) begin
+        middle <= load_middle ? word : top;
+    end
+
+    always_ff @(posedge bottom_clk) begin
+        bottom <= load_bottom ? word : middle;
     end
 
     // tap k takes sample 4 + odd - k, newest first

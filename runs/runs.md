@@ -48,3 +48,5 @@
 | 25-release-build, base | b77c039, RTL 62861ac | GDS, signoff run SIGNOFF PASS, signoff run --release SIGNOFF PASS, own scripts pass | +1.470 | 0 | +0.066 (fast) | 0 | 0 markers | 830,164 | 31,177 at synthesis, 42,446 placed; databases identical to run 24 |
 | 25-release-build, revision 1 | b77c039 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS, make rtl-equiv PASS | +1.476 | 0 | +0.061 (fast) | 0 | 0 markers | 832,657 | 210 added, 0 moved |
 | 25-release-build, revision 2 | b77c039 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS | +1.235 | 0 | +0.070 (fast) | 0 | 0 markers | 830,583 | 30 added, 0 moved |
+| 26-power-breakdown | b274832 (flow and RTL of b77c039) | GDS, signoff power and ir, power breakdown | | | | | | 830,164 | 72.00 mW at the workload, 45 mW of it clock |
+| 27-flow-recovery | flow of 84de79c before commit, RTL 62861ac | stopped in detailed route; two clock tree failures mended | -0.27 (global route estimate) | 0 | | 0 | not run | 825,062 at global route | 5,308 buffers put back by placement repair |
