@@ -644,9 +644,12 @@ the truncation stage spend less than 2 mW each at the workload (run 26).
 
 The tree's leaves carry up to 8 register clock pins, the cells' fanout limit.
 Leaves that hold an ECO site register keep at most 6, so that each has room for
-two new flops. A sink beyond six moves to the nearest leaf within 150 um with
-room, and where none has room, the rest go to a new leaf buffer of the same
-kind on the same parent net.
+two new flops. A sink beyond six moves to the nearest leaf within 150 um that
+has room and the same clock source (the clock gate or port above it), and
+where none has room, the rest go to a new leaf buffer of the same kind on the
+same parent net, or one level up where that net is full. The tree builder
+puts its root buffer on every level above the leaves, so the root is an 8x
+buffer like the levels.
 
 Scan
 ====

@@ -111,6 +111,25 @@ proc is_leaf {net} {
     }
     return 1
 }
+# The clock source of a net is the clock gate or port above it, through buffers alone. A
+# sink moves only between leaves of one source, so that it keeps its clock.
+proc clock_source {net} {
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 set leaves {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
@@ -119,7 +138,7 @@ foreach net [$block getNets] {
         foreach iterm [clock_sinks $net] {
             incr eco [at_eco_site $iterm]
         }
-        dict set leaves $net [list [centre_of $driver] [llength [clock_sinks $net]] [expr {$eco > 0}]]
+        dict set leaves $net [list [centre_of $driver] [llength [clock_sinks $net]] [expr {$eco > 0}] [clock_source $net]]
     }
 }
 # A leaf over its limit first loses its dummy load, which only trims the leaf's delay by a
@@ -158,6 +177,7 @@ dict for {net entry} $leaves {
         }
         lappend candidates {*}[lmap far [lsort -integer -decreasing -index 0 $far_first] {lindex $far 1}]
     }
+    set source [lindex [dict get $leaves $net] 3]
     foreach iterm $candidates {
         if {$count <= $eco_leaf_limit} {
             break
@@ -167,10 +187,10 @@ dict for {net entry} $leaves {
         set best NULL
         set best_distance [expr {$eco_leaf_reach * $dbu}]
         dict for {other other_entry} $leaves {
-            lassign $other_entry other_position other_count other_eco
+            lassign $other_entry other_position other_count other_eco other_source
             set limit [expr {$other_eco || $register_eco ? $eco_leaf_limit : $clock_fanout_limit}]
             set distance [expr {abs($x - [lindex $other_position 0]) + abs($y - [lindex $other_position 1])}]
-            if {$other ne $net && $other_count < $limit && $distance < $best_distance} {
+            if {$other ne $net && $other_source eq $source && $other_count < $limit && $distance < $best_distance} {
                 set best $other
                 set best_distance $distance
             }
@@ -180,8 +200,8 @@ dict for {net entry} $leaves {
         }
         $iterm disconnect
         $iterm connect $best
-        lassign [dict get $leaves $best] best_position best_count best_eco
-        dict set leaves $best [list $best_position [expr {$best_count + 1}] [expr {$best_eco || $register_eco}]]
+        lassign [dict get $leaves $best] best_position best_count best_eco best_source
+        dict set leaves $best [list $best_position [expr {$best_count + 1}] [expr {$best_eco || $register_eco}] $best_source]
         incr count -1
         incr moved
     }
@@ -191,15 +211,20 @@ dict for {net entry} $leaves {
     }
 
     # No leaf nearby has room, so the sinks left over go to a new leaf buffer of the same
-    # kind beside them, on the same parent net, which keeps their arrival.
+    # kind beside them, on the same parent net, which keeps their arrival. Where the parent
+    # is full, the buffer goes one level up, and the balance below delays it.
     set leaf_buffer [[driver_of $net] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
-    if {[llength [clock_sinks $parent]] >= $clock_fanout_limit} {
-        error "cts: no leaf within $eco_leaf_reach um takes a sink from [$net getName], and its parent is full"
+    while {[llength [clock_sinks $parent]] >= $clock_fanout_limit} {
+        set above [driver_of $parent]
+        if {$above eq "NULL" || [[$above getInst] findITerm A] eq "NULL"} {
+            error "cts: no leaf within $eco_leaf_reach um takes a sink from [$net getName], and no net above it has room"
+        }
+        set parent [[[$above getInst] findITerm A] getNet]
     }
     set name "[$net getName]_split"
     set split [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-    set split_net [odb::dbNet_create $block $name]
+    set split_net [odb::dbNet_create $block ${name}_clock]
     $split_net setSigType CLOCK
     [$split findITerm A] connect $parent
     [$split findITerm X] connect $split_net
@@ -225,7 +250,7 @@ dict for {net entry} $leaves {
     }
     $split setLocation [expr {$sum_x / $taken}] [expr {$sum_y / $taken}]
     $split setPlacementStatus PLACED
-    dict set leaves $split_net [list [list [expr {$sum_x / $taken}] [expr {$sum_y / $taken}]] $taken $split_eco]
+    dict set leaves $split_net [list [list [expr {$sum_x / $taken}] [expr {$sum_y / $taken}]] $taken $split_eco $source]
     dict set leaves $net [lreplace [dict get $leaves $net] 1 1 $count]
     incr split_count
 }
@@ -539,18 +564,26 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 
 # Cells with slack to spare are downsized for power, except in the fan-in cones of the eco
 # endpoints, because revision 2's flags lengthen the add stage's path and an eco may not
-# resize base cells.
-set eco_cone {}
+# resize base cells, and except in the balanced clock tree.
+set kept {}
 foreach cell [get_fanin -to [get_pins -of_objects [get_cells $eco_endpoints] -filter "direction == input"] -only_cells -flat] {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
-        lappend eco_cone $inst
+        lappend kept $inst
     }
 }
-puts "cts: [llength $eco_cone] cells in the eco endpoint cones kept"
+set cone_count [llength $kept]
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
+        [$driver getInst] setDoNotTouch 1
+        lappend kept [$driver getInst]
+    }
+}
+puts "cts: $cone_count cells in the eco endpoint cones and [expr {[llength $kept] - $cone_count}] clock cells kept"
 repair_timing -recover_power 100 -setup_margin $setup_margin
-foreach inst $eco_cone {
+foreach inst $kept {
     $inst setDoNotTouch 0
 }
 report_worst_slack -max

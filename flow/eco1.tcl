@@ -37,17 +37,19 @@ if {$changes > 300} {
     error "eco: $changes cells added or moved, over the limit of 300"
 }
 
+# Hold at the touched inputs is mended and routed again, for three rounds at most, since a
+# mended input can put its neighbour under the margin.
 route_revision 1
 extract_corners routed
 report_slack "round 1, extracted"
-if {[mend_endpoints 1] > 0} {
-    count_changes
-    route_revision 2
-    extract_corners mended
-    report_slack "round 2, extracted"
-    if {[mend_endpoints 2] > 0} {
+for {set round 1} {[mend_endpoints $round] > 0} {incr round} {
+    if {$round == 3} {
         error "eco: touched register inputs still under the hold margin"
     }
+    count_changes
+    route_revision [expr {$round + 1}]
+    extract_corners mended
+    report_slack "round [expr {$round + 1}], extracted"
 }
 count_changes
 progress "done"

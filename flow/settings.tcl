@@ -98,7 +98,9 @@ for {set pair 0} {$pair < $channels / 2} {incr pair} {
 
 # clock tree
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
-set clock_root_buffer sg13g2_buf_16
+# The builder puts the root buffer on every level above the leaves, 969 16x buffers in all
+# on the clock-gated base, so the root is an 8x buffer like the levels.
+set clock_root_buffer sg13g2_buf_8
 set clock_fanout_limit 8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
