@@ -45,7 +45,8 @@ set flop_masters [dict values $scan_flops]
 
 # Unit of a register, from its hierarchical name with the channel index dropped. A register
 # that drives a unit's output takes the name of the net above it, so those names are mapped
-# back to their units.
+# back to their units, and one that drives a clock gate's enable is counted in the gate's
+# unit.
 set output_units {
     term0 trunc term1 trunc product apod filtered0 fir filtered1 fir
     top0 focus top1 focus odd0 focus odd1 focus phase0 focus phase1 focus shift0 focus shift1 focus
@@ -63,6 +64,7 @@ proc unit_of {name} {
     set parts [lrange $parts 0 end-1]
     set parts [lsearch -all -inline -not -exact $parts gen_channel]
     set parts [lsearch -all -inline -not -exact $parts u_channel]
+    set parts [lsearch -all -inline -not -regexp $parts {_gate$}]
     if {[dict exists $output_units $leaf]} {
         return [dict get $output_units $leaf]
     }
