@@ -30,8 +30,10 @@ At six channels (0.687 mm2 of cells after scan replacement) and the SRAMs
 * core 3,594.24 x 706.86 um, utilization 45.9%,
 * die 3,609.90 x 721.98 um.
 
-These are the figures of the frozen netlist. The floorplan script derives them
-again on every run and prints them, and the floorplan check holds them.
+These are the figures of the first frozen netlist, and the outline has been
+frozen since. The floorplan script takes its 187 rows as a setting, and the
+floorplan check holds them. The clock-gated netlist of release 1.3 has 0.670
+mm2 of cells after scan replacement and starts at 45.2%.
 
 The SRAMs stand in one row on the south edge of the core, orientation MX, with
 channel 0 at the west end. Each is centred in its channel's column where the
@@ -284,10 +286,12 @@ pins, the pin order, the outline, the clock tree and the TopMetal1 straps of
 each revision to the base, and ``scripts/frozen_compare.tcl`` holds the SRAM
 places and every supply shape below TopMetal1.
 
-The base of release 1.2 was synthesized again from the same RTL. Its
-outline, pins, pin order and SRAM places are exactly those of release 1.1
-(``make pin-compare``), so a top built against release 1.1's abstract keeps
-its connections. Its timing views and internal timing are new.
+The base of release 1.3 clocks its windows, focus units and apodization
+stages through clock gates, and its function at the ports is that of every
+earlier release. Its outline, pins, pin order and SRAM places are exactly
+those of release 1.1 (``make pin-compare``), so a top built against release
+1.1's abstract keeps its connections. Its timing views, internal timing and
+power are new.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ revision 2 adds sticky overflow flags on the outgoing partial sums.
 
 ![routed slice](doc/layout.png)
 
-The picture shows the routed base of release 1.2 (run 25, die 3,609.90 x
+The picture shows the routed base of release 1.3 (run 29, die 3,609.90 x
 721.98 um): the SRAM row along the south edge with the Metal5 straps over it,
 the gaps between the SRAMs under placement blockages (orange), the
 partial-sum band across the middle and the register-port logic in the centre
