@@ -540,6 +540,13 @@ register stands at three eighths of the core width, 0.45 mm from the add
 stage, because the add stage's adder follows its wire while the 1.35 mm from
 the input register is wire alone.
 
+Every flop of the kit has a reset pin, so the flops that the RTL leaves
+without reset hold it with a tie-high cell. Global placement sets one tie
+cell beside each tied pin, and the placement stage then lets the pins of each
+neighbourhood share one, at most 7 pins within 50 um of the first, so that
+each tie net has room under the fanout limit of 8 for the pin that an ECO
+stage moves onto it. The ECO stages pass over a tie net that already holds 8.
+
 Pins and layers
 ---------------
 
@@ -581,7 +588,10 @@ the logic region, with a skew goal of 300 ps among registers at the slow
 corner. The tree builder balances the branches behind the clock gates only
 coarsely, so buffers are put in front of each clock gate or leaf whose
 earliest register is more than 0.17 ns ahead of the latest, and never so many
-that its latest register becomes the latest of all. A register on a trunk net
+that its latest register becomes the latest of all. The latest is taken once,
+before the first buffer is added, and each buffer is counted at the delay
+measured on the buffers of the round before. A net that drives a clock gate
+is no leaf, so a register on it is delayed at its own clock pin. A register on a trunk net
 is delayed at its own clock pin instead, since a buffer ahead of the trunk
 would delay the whole subtree below it. The tree is built and balanced on
 placement estimates in which clock wires carry 0.166 fF/um and 0.44 ohm/um at

@@ -66,6 +66,16 @@ three from the same databases. Run 24, the first clean build of the new
 base, failed on the own clock report alone, whose cause and fix are in
 `runs/24-first-release-build.rst`.
 
+Release 1.3 is in work and not yet marked, so release 1.2 is the released
+design, and it rebuilds from commit b77c039. The clock-gated base of release
+1.3 (runs 26 to 28) draws 60.48 mW at the workload and has 784,733 um2 of
+cells, against the specification's goals of 66.0 mW and 790,000 um2, with
+sign-off's equivalence, gate-level, power, timing and clock checks passing
+on it. Its own clock report fails: the skew among registers is 0.472 ns at the
+slow corner against the plan's 300 ps, and one SRAM's clock lead is 0.919 ns
+against 0.5 to 0.9 ns (`signoff/pending`, `runs/28-gated-base.rst`). Its build
+of record is run 29.
+
 Release 1.1 (run 21, commit c526d51) is rebuilt from its own commit, which
 `make gds` in a clean checkout of c526d51 did again in run 22 for the pin
 reference.
@@ -99,7 +109,7 @@ recoded machine made sign-off's equivalence with the RTL depend on the draw
 of sampled points (design review, row E7). The revisions start from the base
 database that the same `make` run builds.
 
-Open items, listed here (`signoff/pending` holds none):
+Open items of release 1.2, listed here:
 
 - The flow and the hand-off Liberty models use the kit's standard-cell
   Liberty (revision 0.1.4), while sign-off times with an older copy

@@ -50,3 +50,6 @@
 | 25-release-build, revision 2 | b77c039 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS | +1.235 | 0 | +0.070 (fast) | 0 | 0 markers | 830,583 | 30 added, 0 moved |
 | 26-power-breakdown | b274832 (flow and RTL of b77c039) | GDS, signoff power and ir, power breakdown | | | | | | 830,164 | 72.00 mW at the workload, 45 mW of it clock |
 | 27-flow-recovery | flow of 84de79c before commit, RTL 62861ac | stopped in detailed route; two clock tree failures mended | -0.27 (global route estimate) | 0 | | 0 | not run | 825,062 at global route | 5,308 buffers put back by placement repair |
+| 28-gated-base, candidate B | RTL of 16c62da, flow before f2a8d16 | GDS; equiv failed on 73 registers, bench failed on the final netlist | +1.374 | 0 | +0.028 (fast) | 0 | not run | 805,265 | registers moved onto gated clock leaves |
+| 28-gated-base, candidate C | flow before f2a8d16 | GDS; sign-off could not read the netlist (a cell and a net of one name) | | | | 0 | not run | | |
+| 28-gated-base, candidate D | f2a8d16 | GDS; equiv, gatesim, power, ir, slack, electrical, clocks passed; own clock report failed (skew 0.472 ns, one SRAM lead 0.919 ns); revision 1's stage failed after its third hold round, revision 2's passed | +1.512 | 0 | +0.020 (fast) | 0 | not run | 784,733 | 60.48 mW; 28,649 at synthesis, 37,318 placed |
