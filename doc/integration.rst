@@ -103,9 +103,21 @@ The static IR drop limit of 3% of the supply covers the whole path from the
 bumps to the cells, so the block's drop and that of the chip top's grid add.
 The block takes 0.5% (6 mV at 1.2 V) from its TopMetal1 straps down to any
 cell and leaves 2.5% (30 mV) to the chip top, from the bumps to those straps.
-The block's own drop is 0.037% on ``VDD`` and 0.045% on ``VSS`` (sign-off of
-run 25, fed from every TopMetal1 strap, at the workload's 72.0 mW), well
-inside its share.
+The block's own drop is 0.035% on ``VDD`` and 0.032% on ``VSS`` (sign-off of
+the base in run 29, fed from every TopMetal1 strap, at the workload's 60.48
+mW), well inside its share.
+
+Power
+-----
+
+At the workload of the testbench (a full scan line at 120 MHz, sign-off's
+typical corner of 1.20 V and 25 C, with the activity of the bench on the
+routed netlist and glitches left out) the base draws 60.48 mW (run 29):
+18.06 mW in the clock network, 22.30 mW in the registers, 10.47 mW in the
+logic and 9.66 mW in the six SRAMs, of which 0.012 mW is leakage. The SRAMs'
+share comes from their Liberty's typical-corner power tables. Revision 1
+draws 60.56 mW and revision 2 60.51 mW. A chain of 11 slices draws
+about 665 mW at this workload, against 792 mW with release 1.2's 72.00 mW.
 
 Layers
 ------
@@ -306,22 +318,24 @@ power are new.
    * - 1
      - each apodized product rounded to the nearest value
        (t = floor((P + 8) / 16)) instead of truncated
-     - 210 cells, an incrementer in front of the 18 ``term1`` registers of
-       each channel, near the north edge of every channel column, and two
+     - 249 cells: an incrementer of 210 cells in front of the 18 ``term1``
+       registers of each channel, near the north edge of every channel
+       column, 39 delay cells for hold ahead of ``term1`` inputs, and two
        input pins moved in the read multiplexer for REVISION 0x02
    * - 2
      - sticky overflow flags OVERFLOW0 and OVERFLOW1 in STATUS bits 4 and 5,
        cleared by writing 1 and by core reset
-     - 30 cells beside the add stage at the slice centre and the register
+     - 27 cells beside the add stage at the slice centre and the register
        port: two new scan flops ``overflow[0]_reg`` and ``overflow[1]_reg``
        on the clock leaves of ``u_psum.add_sum[23]_reg`` and ``[47]_reg``,
-       both in scan chain 3, six buffers that keep drivers within the fanout
-       limit, and 22 logic gates, with no delay cell for hold; one input pin
+       both in scan chain 3, two buffers that keep drivers within the fanout
+       limit, 22 logic gates and one delay cell for hold; one input pin
        moved in the read multiplexer for REVISION 0x03
 
 Revision 2 adds two registers, both in the ``core_clk`` domain and reset by
-``core_rst_n``. Scan chain 3 holds both and is two flops longer (961), so a
-test pattern for revision 2 differs from the base's in that chain.
+``core_rst_n``. Scan chain 3 holds both and is two flops longer (961 against
+959 in the base), so a test pattern for revision 2 differs from the base's in
+that chain.
 
 Software tells the revisions apart by the REVISION byte in CONFIG bits 15:8,
 which reads 0x01 in the base, 0x02 in revision 1 and 0x03 in revision 2. A

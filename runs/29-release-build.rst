@@ -1,16 +1,46 @@
 Release 1.3 build
 =================
 
-One ``make -j2 signoff`` of a clean checkout built the clock-gated base and
-both revisions and ran sign-off and the own scripts on all three. It was
-started on commit f2a8d16 and stopped by revision 1's stage, which failed as
-on candidate D after its third hold round (run 28). The stage was changed in
-commit 74a6d0a, and the checkout was moved to that commit with ``git pull``
-and ``make -j2 signoff`` run again in the same folder. Make rebuilt revision
-1's stage alone, since the inputs of every other stage have the same content
-in both commits. The base's synthesis netlist and final database are byte
-for byte those of candidate D (run 28), and revision 2's final database those
-of revision 2's candidate stage.
+``make -j2 signoff`` was run on a clean checkout to build the clock-gated
+base and both revisions and to sign them off. It was started on commit
+f2a8d16 and stopped by revision 1's stage, which failed as on candidate D
+after its third hold round (run 28). The stage was changed in commit
+74a6d0a, the checkout was moved to that commit with ``git pull``, and ``make
+-j2 signoff`` was run again in the same folder. Make rebuilt revision 1's
+stage alone, since the inputs of every other stage have the same content in
+both commits. The base's synthesis netlist and final database are byte for
+byte those of candidate D (run 28), and revision 2's final database that of
+revision 2's candidate stage. The run was stopped once revision 1 was built,
+before its own sign-off runs, because these take over an hour and the
+session had less left. So no ``make signoff`` of release 1.3 has completed,
+and the release is not marked.
+
+Instead, ``signoff run --release`` ran on each of the three final databases
+of this build, and the own scripts ran on each (floorplan and scan check,
+pin compare, clock report on sign-off's extracted wires, partial-sum
+latency, scan shift, four-state reset, frozen compare and power breakdown).
+The base's release run ran on candidate D's folder, whose databases are
+these. Every item passed except ``record``, which compares the figures with
+``runs/signoff.csv`` and fails because that file still holds release 1.2's,
+and the own clock report, which fails on skew and one SRAM's clock lead as
+in run 28.
+
+=======================  ===========  ==========  ==========
+``--release`` run        base         revision 1  revision 2
+=======================  ===========  ==========  ==========
+items passed             28           30          30
+items failed             ``record``   ``record``  ``record``
+``power_mw``             60.484       60.558      60.513
+``cell_area_um2``        784,733      787,814     785,143
+setup, slow corner (ns)  +1.512       +1.279      +1.015
+hold, fast corner (ns)   +0.020       +0.034      +0.020
+ECO instances                         249         27
+own clock report skew    0.472 ns     0.460 ns    0.470 ns
+=======================  ===========  ==========  ==========
+
+The ``lock``, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` items were
+not applicable where the run says so. Both locked goals are met on all three.
+The kit's extra DRC rules are left out of a release run of this size.
 
 Before and after
 ----------------
@@ -170,7 +200,7 @@ none of 8, so every tie net has room for the ECO stages' moved pin.
      - +0.020 ns
    * - setup, revision 1 and revision 2
      - +1.476 and +1.235 ns
-     - @R1SETUP@ and @R2SETUP@ ns
+     - +1.279 and +1.015 ns
    * - wire length, signal nets (detailed route)
      - 2,369,303 um, 311,753 vias
      - 2,429,484 um, 301,326 vias

@@ -67,14 +67,34 @@ base, failed on the own clock report alone, whose cause and fix are in
 `runs/24-first-release-build.rst`.
 
 Release 1.3 is in work and not yet marked, so release 1.2 is the released
-design, and it rebuilds from commit b77c039. The clock-gated base of release
-1.3 (runs 26 to 28) draws 60.48 mW at the workload and has 784,733 um2 of
-cells, against the specification's goals of 66.0 mW and 790,000 um2, with
-sign-off's equivalence, gate-level, power, timing and clock checks passing
-on it. Its own clock report fails: the skew among registers is 0.472 ns at the
-slow corner against the plan's 300 ps, and one SRAM's clock lead is 0.919 ns
-against 0.5 to 0.9 ns (`signoff/pending`, `runs/28-gated-base.rst`). Its build
-of record is run 29.
+design, and it rebuilds from commit b77c039. Release 1.3's base clocks its
+windows, focus units and apodization stages through clock gates (third
+netlist freeze), shares its tie cells and builds its clock tree with leaves
+of 8 (`runs/26-power-breakdown.rst` to `runs/29-release-build.rst`). Its
+figures so far, each from a sign-off run on the databases of one `make
+signoff` of a clean checkout (run 29), which was stopped before its own
+sign-off runs:
+
+| figure | limit | base | revision 1 | revision 2 |
+|---|---|---|---|---|
+| `power_mw` at the workload (goal) | at most 66.0 | 60.48 | 60.56 | 60.51 |
+| `cell_area_um2` (goal) | at most 790,000 | 784,733 | 787,814 | 785,143 |
+| `signoff run --release` | SIGNOFF PASS | 28 passed, `record` failed (the recorded figures are release 1.2's) | 30 passed, `record` failed (the recorded figures are release 1.2's) | 30 passed, `record` failed (the recorded figures are release 1.2's) |
+| setup, slow corner / hold, fast corner | at least 0 | +1.512 / +0.020 ns | +1.279 / +0.034 ns | +1.015 / +0.020 ns |
+| ECO size | at most 300 | | 249 added (39 of them for hold), 0 moved | 27 added (1 for hold), 0 moved |
+| outline, pins, pin order, SRAM places (`make pin-compare`) | equal to release 1.1's | 0 differences | 0 differences | 0 differences |
+| partial-sum latency, scan shift, four-state reset (own scripts) | 4 cycles; pass | 4; 9,251 bits on 8 chains; pass | 4; 9,251 bits on 8 chains; pass | 4; 9,249 bits on 8 chains; pass |
+| skew among registers, slow corner, extracted (plan) | 300 ps | 472 ps (fails, pending) | 460 ps (fails, pending) | 470 ps (fails, pending) |
+| SRAM clock lead, slow corner (plan) | 0.5 to 0.9 ns | 0.669 to 0.919 ns (fails, pending) | 0.672 to 0.915 ns (fails, pending) | 0.670 to 0.918 ns (fails, pending) |
+| static IR drop | 3% | 0.035% | 0.035% | 0.035% |
+
+Both goals are met on all three configurations. The skew among registers and
+one SRAM's clock lead miss the plan's limits on the extracted wires, after
+three attempts (`runs/28-gated-base.rst`), and stand in `signoff/pending`.
+Sign-off's own clock checks, setup and hold pass. Release 1.3 is marked once
+one `make signoff` of a clean checkout completes and the release runs are
+repeated against its recorded figures. Its hand-off views (`make views`) are
+not written yet, so the integration notes' view figures are release 1.2's.
 
 Release 1.1 (run 21, commit c526d51) is rebuilt from its own commit, which
 `make gds` in a clean checkout of c526d51 did again in run 22 for the pin

@@ -53,3 +53,4 @@
 | 28-gated-base, candidate B | RTL of 16c62da, flow before f2a8d16 | GDS; equiv failed on 73 registers, bench failed on the final netlist | +1.374 | 0 | +0.028 (fast) | 0 | not run | 805,265 | registers moved onto gated clock leaves |
 | 28-gated-base, candidate C | flow before f2a8d16 | GDS; sign-off could not read the netlist (a cell and a net of one name) | | | | 0 | not run | | |
 | 28-gated-base, candidate D | f2a8d16 | GDS; equiv, gatesim, power, ir, slack, electrical, clocks passed; own clock report failed (skew 0.472 ns, one SRAM lead 0.919 ns); revision 1's stage failed after its third hold round, revision 2's passed | +1.512 | 0 | +0.020 (fast) | 0 | not run | 784,733 | 60.48 mW; 28,649 at synthesis, 37,318 placed |
+| 29-release-build | f2a8d16, then 74a6d0a | make signoff: base and revision 2 to GDS; revision 1's stage failed after three hold rounds, then built at 74a6d0a (249 added); stopped before its sign-off runs; signoff run --release on each database: every item but record passed | +1.512, revision 2 +1.015 | 0 | +0.020 (fast) | 0 | 0 markers (extra rules not run) | 784,733; revision 2 785,143 | 60.48 mW, revision 2 60.51 mW |
