@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad pin-compare pin-compare-bad pin-reference power-breakdown power-breakdown-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views signoff ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad pin-compare pin-compare-bad pin-reference power-breakdown power-breakdown-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views clock-balance signoff ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -119,6 +119,22 @@ endef
 ifeq ($(BUILD),$(BASE))
 $(foreach name,$(REVISIONS),$(eval $(call revision,$(name))))
 endif
+
+# Trial stage, not part of the release build: the clock balance on extracted wires as an
+# ECO on the routed base (flow/clock_balance.tcl), to GDS in build/balance/final/.
+build/balance/final/inputs.sha: $(BASE)/final/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(FLOW_COMMON) flow/eco.tcl flow/clock_balance.tcl $(BASE)/final/$(DESIGN).odb,clock tree|routing)
+
+build/balance/final/$(DESIGN).odb: build/balance/final/inputs.sha
+	@rm -f $@
+	BUILD_DIR=build/balance START_DB=$(BASE)/final/$(DESIGN).odb $(OPENROAD) flow/clock_balance.tcl > build/balance/final/clock_balance.log 2>&1 \
+		|| { tail -n 20 build/balance/final/clock_balance.log; exit 1; }
+	@grep -E '^(balance|eco): [a-z0-9]' build/balance/final/clock_balance.log | grep -v ' buffers$$' || true
+
+build/balance/final/$(DESIGN).gds: build/balance/final/$(DESIGN).odb flow/stream.py
+	$(call stream,build/balance/final)
+
+clock-balance: build/balance/final/$(DESIGN).gds
 
 # the flow's own gates on the last database: constraints in both modes, macros, supplies
 AUDIT_STAGE ?= place
