@@ -14,10 +14,11 @@ source [file join [file dirname [info script]] eco.tcl]
 # width of the window of register arrivals at the slow corner, under the plan's 300 ps
 # for the spread that routing the changes again adds
 set window 0.24
-# the SRAM clock lead is brought under this, and kept over the lower one
-set lead_high 0.85
-set lead_low 0.55
-set lead_target $sram_clock_lead
+# The SRAM clock lead is brought under this by as few buffers as will do, since each
+# buffer takes its delay from the hold of the SRAM's inputs (0.315 ns of library hold at
+# the fast corner): two buffers ahead of channel 3's SRAM, for a lead of 0.7 ns, left its
+# data inputs 0.049 ns short of hold.
+set lead_high 0.88
 # delay of one balance buffer on the extracted wires of the clock tree stage's chains
 set step 0.12
 set master [[ord::get_db] findMaster $balance_buffer]
@@ -296,10 +297,7 @@ foreach inst [$block getInsts] {
     set lead [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - [slow_arrival $inst A_CLK]}]
     set count 0
     if {$lead > $lead_high} {
-        set count [expr {max(1, int(round(($lead - $lead_target) / $step)))}]
-        while {$count > 1 && $lead - $count * $step < $lead_low} {
-            incr count -1
-        }
+        set count [expr {int(ceil(($lead - $lead_high) / $step))}]
         set buffer [[driver_of [[$inst findITerm A_CLK] getNet]] getInst]
         for {set index 0} {$index < $count} {incr index} {
             add_buffer $buffer A
