@@ -309,16 +309,19 @@ pin-compare-bad:
 # sign-off run. The bad case's activity names no pin of the netlist and must fail.
 POWER_RUN ?= build/signoff/full
 POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_OUT ?= $(BUILD)/final/power_breakdown
 power-breakdown:
 	POWER_ODB=$(BUILD)/final/$(DESIGN).odb POWER_SPEF=$(POWER_RUN)/parasitics/typ_1p20V_25C.spef \
 		POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_RUN)/power/ports.sdc \
 		POWER_SIGNOFF_MW="$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(POWER_RUN)/report.json)" \
-		POWER_REPORT=$(BUILD)/final/power_breakdown.txt $(OPENROAD) scripts/power_breakdown.tcl \
-		> $(BUILD)/final/power_breakdown.log 2>&1 || { tail -n 3 $(BUILD)/final/power_breakdown.log; exit 1; }
-	grep -E '^(total|sign-off)' $(BUILD)/final/power_breakdown.txt
+		POWER_REPORT=$(POWER_OUT).txt $(OPENROAD) scripts/power_breakdown.tcl \
+		> $(POWER_OUT).log 2>&1 || { tail -n 3 $(POWER_OUT).log; exit 1; }
+	grep -E '^(total|sign-off)' $(POWER_OUT).txt
 
+# the bad case writes files of its own, so that it can run beside the good one
 power-breakdown-bad:
-	if $(MAKE) -s power-breakdown POWER_ACTIVITY=tests/cases/power_activity_foreign.tcl > $(BUILD)/final/power_bad.log 2>&1; then \
+	if $(MAKE) -s power-breakdown POWER_OUT=$(BUILD)/final/power_bad_breakdown \
+			POWER_ACTIVITY=tests/cases/power_activity_foreign.tcl > $(BUILD)/final/power_bad.log 2>&1; then \
 		echo "tests/cases/power_activity_foreign.tcl: the breakdown passed an activity that sets no pin"; exit 1; \
 	fi
 	grep '^power breakdown: FAIL' $(BUILD)/final/power_bad.log | sed 's|^|tests/cases/power_activity_foreign.tcl: |'
@@ -366,7 +369,9 @@ views:
 
 # A clean build of the base and both revisions to GDS, a sign-off run on each, side by
 # side, and the project's own checks on each routed database, every one of them run even
-# after a failure.
+# after a failure. The own checks run one at a time, since a check and its bad case write
+# the same work folder: under make -j2 the scan shift simulated the bad case's netlist and
+# failed on all three databases.
 OWN_CHECKS := check-floorplan pin-compare clock-report latency latency-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
 	clock-report-bad check-floorplan-bad
 SIGNOFF_THREADS := 5
@@ -384,10 +389,10 @@ signoff: gds $(REVISIONS)
 		wait $${job#*:} || status=1; \
 		echo "signoff $${job%%:*}: $$(tail -n 1 build/signoff/$${job%%:*}.log)"; \
 	done; \
-	$(MAKE) -k AUDIT_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/full/parasitics $(OWN_CHECKS) \
+	$(MAKE) -j1 -k AUDIT_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/full/parasitics $(OWN_CHECKS) \
 		frozen-compare-bad pin-compare-bad power-breakdown power-breakdown-bad START=$(BASE)/final/$(DESIGN).odb || status=1; \
 	for revision in $(REVISIONS); do \
-		$(MAKE) -k BUILD=build/$$revision AUDIT_STAGE=final CLOCK_STAGE=final SIM_STAGE=final \
+		$(MAKE) -j1 -k BUILD=build/$$revision AUDIT_STAGE=final CLOCK_STAGE=final SIM_STAGE=final \
 			CLOCK_SPEF_DIR=build/signoff/$$revision/parasitics POWER_RUN=build/signoff/$$revision $(OWN_CHECKS) power-breakdown \
 			frozen-compare START=$(BASE)/final/$(DESIGN).odb FINAL=build/$$revision/final/$(DESIGN).odb || status=1; \
 	done; \
