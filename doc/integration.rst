@@ -104,7 +104,7 @@ bumps to the cells, so the block's drop and that of the chip top's grid add.
 The block takes 0.5% (6 mV at 1.2 V) from its TopMetal1 straps down to any
 cell and leaves 2.5% (30 mV) to the chip top, from the bumps to those straps.
 The block's own drop is 0.035% on ``VDD`` and 0.032% on ``VSS`` (sign-off of
-the base in run 29, fed from every TopMetal1 strap, at the workload's 60.48
+the base in run 30, fed from every TopMetal1 strap, at the workload's 60.48
 mW), well inside its share.
 
 Power
@@ -112,7 +112,7 @@ Power
 
 At the workload of the testbench (a full scan line at 120 MHz, sign-off's
 typical corner of 1.20 V and 25 C, with the activity of the bench on the
-routed netlist and glitches left out) the base draws 60.48 mW (run 29):
+routed netlist and glitches left out) the base draws 60.48 mW (run 30):
 18.06 mW in the clock network, 22.30 mW in the registers, 10.47 mW in the
 logic and 9.66 mW in the six SRAMs, of which 0.012 mW is leakage. The SRAMs'
 share comes from their Liberty's typical-corner power tables. Revision 1
@@ -144,7 +144,8 @@ and Metal1 to Metal5 are under their minimums over the block.
 
 The table gives the densities that the block leaves to the chip top. The
 figures for the whole block come from the PDK's density rules on the base of
-release 1.2 (run 22). The block's GDS contains the SRAM layout, and these
+release 1.2 (run 22); they were not run on release 1.3, whose base has the
+same outline, SRAMs and grid and about 5% less cell area. The block's GDS contains the SRAM layout, and these
 figures include the SRAMs. The other columns were measured with KLayout on
 release 1.1's GDS (run 16), whose totals were within 0.12 points of these on
 every layer, and were not measured again. The layers were counted as the
@@ -361,10 +362,14 @@ keep that margin at the block's pins. The kit's revision gives every input
 pin a capacitance range, which lengthens chains of small gates more. On
 release 1.1's models the setup arc of ``reg_req`` was 0.143 ns (slow) and
 0.061 ns (fast) longer than with sign-off's copy, and every other arc
-differed by at most 29 ps (``runs/20-view-timing.rst``). These differences
-were not measured again on release 1.2, whose register port was synthesized
-again. Inside revision 2, the worst setup path reads less slack in the view
-session than at sign-off (1.00 against 1.235 ns in release 1.2). In release
-1.1 the same kind of gap (0.718 against 0.990 ns on the overflow flag path)
-came from the Liberty's capacitance ranges; in release 1.2 the path was not
-read. That path is not part of a model.
+differed by at most 29 ps (``runs/20-view-timing.rst``). These arc
+differences were not measured again on releases 1.2 and 1.3. Inside the
+block, the view sessions of release 1.3 (run 30) read slow setup 1.50, 1.13
+and 0.78 ns and fast hold -0.000, +0.011 and -0.000 ns for the base and the
+two revisions, against sign-off's +1.512, +1.279 and +1.015 ns and +0.020,
++0.034 and +0.020 ns. The base's and revision 2's fast hold path runs from
+channel 3's gated product register into its truncation register, which is
+clocked 0.22 ns later; with the kit's Liberty it meets hold within half a
+picosecond. In release 1.1 such a gap (0.718 against 0.990 ns on revision 2's
+overflow flag path) came from the Liberty's capacitance ranges. These paths
+lie inside the block and are not part of a model.

@@ -14,144 +14,138 @@ revision 2 adds sticky overflow flags on the outgoing partial sums.
 
 ![routed slice](doc/layout.png)
 
-The picture shows the routed base of release 1.3 (run 29, die 3,609.90 x
-721.98 um): the SRAM row along the south edge with the Metal5 straps over it,
-the gaps between the SRAMs under placement blockages (orange), the
-partial-sum band across the middle and the register-port logic in the centre
-gap. The revisions look the same at this scale.
+The picture shows the routed base of release 1.3 (drawn from the database of
+run 29, which is byte for byte that of the build of record, run 30; die
+3,609.90 x 721.98 um): the SRAM row along the south edge with the Metal5
+straps over it, the gaps between the SRAMs under placement blockages
+(orange), the partial-sum band across the middle and the register-port logic
+in the centre gap. The revisions look the same at this scale.
 
 ## Targets and results
 
-Figures come from the build of record of release 1.2, run 25
-(`runs/25-release-build.rst`), one `make signoff` of a clean checkout of
-commit b77c039, unless another run is named.
+Figures come from the build of record of release 1.3, run 30
+(`runs/30-release-build.rst`), one `make signoff` of a clean checkout of
+commit 5700158, unless another run is named.
 
 | target (Requirements, Targets) | limit | base | revision 1 | revision 2 |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed; `lock` passed in a run of its own) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
-| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
-| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.470 ns | +1.476 ns | +1.235 ns |
-| hold, every mode and corner | slack at least 0 | +0.066 ns (fast) | +0.061 ns (fast) | +0.070 ns (fast) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
+| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |
+| `power_mw` at the workload (goal of this release) | at most 66.0 | 60.48 | 60.56 | 60.51 |
+| `cell_area_um2` (goal of this release) | at most 790,000 | 784,733 | 787,814 | 785,143 |
+| setup, every mode, slow corner, extracted, 5% OCV | slack at least 0 | +1.512 ns | +1.279 ns | +1.015 ns |
+| hold, every mode and corner | slack at least 0 | +0.020 ns (fast) | +0.034 ns (fast) | +0.020 ns (fast) |
 | throughput | at most 4.0 clocks per sample | 4.0 | 4.0 | 4.0 |
 | partial sum, west pin to east pin | at most 4 cycles | exactly 4 registers on every path | 4 | 4 |
-| size | about 31,000 cells | 31,177 at synthesis; 42,446 placed, sign-off's count | 31,481 at synthesis; 42,656 placed | 31,229 at synthesis; 42,476 placed |
-| outline | 5:1, 46% at the start, fixed at RTL freeze (die 2,606,200 to 2,606,300 um2) | die 3,609.90 x 721.98 um (2,606,276 um2), 45.9% at the start; outline, pins, pin order and SRAM places equal to release 1.1's (`make pin-compare`) | same outline and pins | same outline and pins |
-| ECO size (frozen check) | at most 300 instances added or moved | | 210 added, 0 moved, 0 removed, 0 resized, 7,968 nets rerouted | 30 added, 0 moved, 0 removed, 0 resized, 7,855 nets rerouted |
+| size | about 31,000 cells | 28,649 at synthesis; 37,318 placed, sign-off's count | 28,853 at synthesis; 37,571 placed | 28,648 at synthesis; 37,346 placed |
+| outline | 5:1, 46% at the start, fixed at RTL freeze (die 2,606,200 to 2,606,300 um2) | die 3,609.90 x 721.98 um (2,606,276 um2), 45.2% at the start; outline, pins, pin order and SRAM places equal to release 1.1's (`make pin-compare`, 0 differences) | same outline and pins (0 differences) | same outline and pins (0 differences) |
+| ECO size (frozen check) | at most 300 instances added or moved | | 249 added (39 of them delay cells for hold), 0 moved | 27 added (1 delay cell for hold), 0 moved |
 | REVISION in CONFIG bits 15:8 (interface specification) | own value for each revision | 0x01 | 0x02, by two moved pins and no added cell | 0x03, by one moved pin and no added cell |
 | frozen SRAMs, pins, clock tree, grid | unchanged | | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) | held (sign-off `frozen`, `scripts/frozen_compare.tcl`) |
-| equivalence to the changed RTL | proved | `equiv` and `rtl` proved | `equiv` against the patched synthesis and `rtl` proved; own sequential proof (`make rtl-equiv`) equivalent | `equiv` and `rtl` proved |
+| equivalence to the changed RTL | proved | `equiv` and `rtl` proved | `equiv` against the patched synthesis and `rtl` proved; own sequential proof (`make rtl-equiv`) equivalent, its bad case refuted | `equiv` and `rtl` proved |
 | signal layers | Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty | held | held | held |
-| static IR drop | 3% per rail, shared with the top | 0.045% (fed over every TopMetal1 strap) | 0.045% | 0.045% |
-| routing, DRC, LVS, antennas | no violation, no marker | 0, 0 (density rules not run), LVS passed, 0 | 0, 0, passed, 0 | 0, 0, passed, 0 |
+| static IR drop | 3% per rail, shared with the top | 0.035% (fed over every TopMetal1 strap) | 0.035% | 0.035% |
+| routing, DRC, LVS, antennas | no violation, no marker | 0, 0 (862 rules; density rules not run), LVS passed, 0 | 0, 0, passed, 0 | 0, 0, passed, 0 |
 | slew, capacitance, fanout, port buffers | Liberty's limits | met | met | met |
-| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.82%, 99.57%; 100%, 90% control | 99.82%, 99.57%; 100%, 90% | 99.82%, 99.58%; 100%, 90% |
-| clock skew among registers, slow corner (plan) | 300 ps | 198 ps on sign-off's extracted SPEF (own clock report) | 203 ps | 200 ps |
-| SRAM clock lead, slow corner (plan) | about 0.7 ns | 0.680 to 0.744 ns (extracted) | 0.680 to 0.728 ns | 0.679 to 0.743 ns |
-| routing usage along the SRAM row | no overflow | 0 overflow; at the SRAM pin edge 84.4% (Metal2) and 78.0% (Metal3) of the router's grid with obstacles counted, against 84.0% and 77.6% in release 1.1 (`runs/22-new-base.rst`) | | |
+| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.82%, 99.55%; 100%, 90% control | 99.82%, 99.55%; 100%, 90% | 99.82%, 99.55%; 100%, 90% |
+| clock skew among registers, slow corner (plan) | 300 ps | 472 ps on sign-off's extracted SPEF (own clock report): missed, pending | 460 ps: missed, pending | 470 ps: missed, pending |
+| SRAM clock lead, slow corner (plan) | 0.5 to 0.9 ns (about 0.7) | 0.669 to 0.919 ns (extracted): channel 3 missed, pending | 0.672 to 0.915 ns: missed, pending | 0.670 to 0.918 ns: missed, pending |
+| routing usage along the SRAM row | no overflow | 0 overflow; at the SRAM pin edge 83.1% (Metal2) and 80.8% (Metal3) of the router's grid with obstacles counted, against 84.4% and 78.0% in release 1.2 (`runs/29-release-build.rst`) | | |
 
 ## Status
 
-Release 1.2 is the build of run 25 (`runs/25-release-build.rst`): one `make
-signoff` of a clean checkout of commit b77c039 built the base from the RTL to
+Release 1.3 is the build of run 30 (`runs/30-release-build.rst`): one `make
+signoff` of a clean checkout of commit 5700158 built the base from the RTL to
 GDS and both revisions from that base, and gave SIGNOFF PASS on all three
-configurations. `signoff run --release` on the same databases (those of the
-first clean build, run 24, which are byte for byte run 25's) gave SIGNOFF
-PASS on all three. The base and both revisions are signed off. The project's own
-scripts (partial-sum latency, floorplan and scan check, pin compare against
-release 1.1, clock report at both corners on extracted wires, scan shift
-through every chain, four-state simulation after reset, and for the
-revisions the frozen compare) pass on all three databases, and each fails on
-its case in `tests/cases/`. `make views` wrote the hand-off views of all
-three from the same databases. Run 24, the first clean build of the new
-base, failed on the own clock report alone, whose cause and fix are in
-`runs/24-first-release-build.rst`.
+configurations, with both goals of this release met on all three.
+`signoff run --release` ran on the databases of the first build of run 30
+(commit 4d73308), which are byte for byte those of the build of record, and
+gave SIGNOFF PASS on all three, with `lock`, `goals` and `record` passed.
+The project's own scripts (partial-sum latency, floorplan and scan check, pin
+compare against release 1.1, scan shift through every chain, four-state
+simulation after reset, power breakdown, and for the revisions the frozen
+compare) pass on all three databases, and each fails on its case in
+`tests/cases/`. The own clock report fails on all three, on the plan's skew
+and one SRAM's clock lead, which stand in `signoff/pending` (below), so the
+`make signoff` of run 30 ended with an error from that report alone.
+`make views` wrote the hand-off views of all three from the same databases
+as the release runs.
 
-Release 1.3 is in work and not yet marked, so release 1.2 is the released
-design, and it rebuilds from commit b77c039. Release 1.3's base clocks its
-windows, focus units and apodization stages through clock gates (third
-netlist freeze), shares its tie cells and builds its clock tree with leaves
-of 8 (`runs/26-power-breakdown.rst` to `runs/29-release-build.rst`). Its
-figures so far, each from a sign-off run on the databases of one `make
-signoff` of a clean checkout (run 29), which was stopped before its own
-sign-off runs:
+Release 1.2 (run 25) rebuilds from commit b77c039, release 1.1 (run 21)
+from commit c526d51.
 
-| figure | limit | base | revision 1 | revision 2 |
-|---|---|---|---|---|
-| `power_mw` at the workload (goal) | at most 66.0 | 60.48 | 60.56 | 60.51 |
-| `cell_area_um2` (goal) | at most 790,000 | 784,733 | 787,814 | 785,143 |
-| `signoff run --release` | SIGNOFF PASS | 28 passed, `record` failed (the recorded figures are release 1.2's) | 30 passed, `record` failed (the recorded figures are release 1.2's) | 30 passed, `record` failed (the recorded figures are release 1.2's) |
-| setup, slow corner / hold, fast corner | at least 0 | +1.512 / +0.020 ns | +1.279 / +0.034 ns | +1.015 / +0.020 ns |
-| ECO size | at most 300 | | 249 added (39 of them for hold), 0 moved | 27 added (1 for hold), 0 moved |
-| outline, pins, pin order, SRAM places (`make pin-compare`) | equal to release 1.1's | 0 differences | 0 differences | 0 differences |
-| partial-sum latency, scan shift, four-state reset (own scripts) | 4 cycles; pass | 4; 9,251 bits on 8 chains; pass | 4; 9,251 bits on 8 chains; pass | 4; 9,249 bits on 8 chains; pass |
-| skew among registers, slow corner, extracted (plan) | 300 ps | 472 ps (fails, pending) | 460 ps (fails, pending) | 470 ps (fails, pending) |
-| SRAM clock lead, slow corner (plan) | 0.5 to 0.9 ns | 0.669 to 0.919 ns (fails, pending) | 0.672 to 0.915 ns (fails, pending) | 0.670 to 0.918 ns (fails, pending) |
-| static IR drop | 3% | 0.035% | 0.035% | 0.035% |
+Changes from release 1.2:
 
-Both goals are met on all three configurations. The skew among registers and
-one SRAM's clock lead miss the plan's limits on the extracted wires, after
-three attempts (`runs/28-gated-base.rst`), and stand in `signoff/pending`.
-Sign-off's own clock checks, setup and hold pass. Release 1.3 is marked once
-one `make signoff` of a clean checkout completes and the release runs are
-repeated against its recorded figures. Its hand-off views (`make views`) are
-not written yet, so the integration notes' view figures are release 1.2's.
+- Third netlist freeze. The windows, the focus units and the apodization
+  stages take their clock through `rbf_clock_gate`, each stage with its own
+  enable, and lost their hold multiplexers; the partial-sum stages, the trees
+  and the truncation stage stay ungated (design review, rows P1 and P2). The
+  model, the locked testbench and the revisions' patches are unchanged
+  (`runs/28-gated-base.rst`). The floorplan holds the frozen outline by a
+  row count (187), since the smaller netlist would have given 185 rows.
+- Tie cells are shared: at most 7 pins a cell within 50 um, found by query
+  after global placement (797 cells for 4,861 pins, none of them full, so
+  that the ECO stages can take one more pin; design review, row P3).
+- The clock tree has leaves of 8 sinks, and of 6 at the ECO sites (a sink
+  moves only between leaves of one clock source, or a leaf is split); its
+  branches are balanced towards a fixed target with a measured buffer
+  delay; the root buffer is 8x, where the builder had put its 16x buffer on
+  969 levels.
+- Downsizing for power outside the ECO endpoint cones and the clock tree
+  (design review, row P4).
+- The ECO stages skip full tie nets and mend hold for up to three rounds;
+  revision 1 keeps, after its third route, touched inputs that hold the
+  flow's 0.02 ns margin.
+- `make power-breakdown` (power by group against sign-off's figure) and
+  `scripts/cell_origin.tcl` (cell area by origin), with the before-and-after
+  table in `runs/29-release-build.rst`: 72.00 to 60.48 mW, 830,164 to
+  784,733 um2 of standard cells, clock network 20.62 to 18.06 mW.
+- `make signoff` runs the own checks one at a time (run 30).
 
-Release 1.1 (run 21, commit c526d51) is rebuilt from its own commit, which
-`make gds` in a clean checkout of c526d51 did again in run 22 for the pin
-reference.
+Netlist freeze was declared a third time on the base of release 1.3 (RTL of
+commit 16c62da), because the clock gates change the netlist (specification,
+section Netlist freeze). The revisions start from the base database that the
+same `make` run builds.
 
-Changes from release 1.1:
+Open items of release 1.3, listed here:
 
-- Second netlist freeze. Synthesis extracts no state machine (`synth -nofsm`
-  in `flow/synth.tcl`), so the register port's sequence `u_regport.stage`
-  keeps the RTL's two-bit encoding, and its flops hold the bits that they are
-  named after. The base was synthesized again from the unchanged RTL (commit
-  62861ac) and built through the unchanged floorplan, pin, grid, clock and
-  routing scripts (`runs/22-new-base.rst`). Its outline, pins, pin order and
-  SRAM places equal release 1.1's (`make pin-compare`, which fails on one pin
-  moved by a track).
-- Both revisions were made again as ECOs on the new base. The stages find
-  the new read path by query: the revision byte moves the address inputs of
-  two AND terms to tie nets, and revision 2's flags join the read register's
-  D input through an OR gated by the load stage.
-- Sign-off's `rtl` check passes on all three configurations under the
-  default and six other draws (`runs/23-rtl-draws.rst`), where release 1.0's
-  databases failed 11 of 21. Revision 1's pending row is removed.
-- The clock report judges an eco leaf by the registers on it, not by a
-  balance buffer named after one (`runs/24-first-release-build.rst`).
-- Views, layout picture, ECO site pictures and the block's densities were
-  renewed from the new base.
-
-Netlist freeze was first declared on the base of run 13 (RTL of commit
-62861ac) and declared again on the base of release 1.2, synthesized from the
-same RTL without state machine extraction, because the first netlist's
-recoded machine made sign-off's equivalence with the RTL depend on the draw
-of sampled points (design review, row E7). The revisions start from the base
-database that the same `make` run builds.
-
-Open items of release 1.2, listed here:
-
+- The plan's clock skew among registers (300 ps) and SRAM clock lead (0.5 to
+  0.9 ns) are missed on the extracted wires: 0.472 ns and 0.919 ns (channel
+  3) on the base. Sign-off's own clock checks, setup and hold pass. Three
+  attempts in the clock tree stage missed (`runs/28-gated-base.rst`; best
+  0.373 ns with 16x buffers above the leaves, at 805,265 um2). The cause is
+  that the clock tree stage balances the 171 clock gates' branches on the
+  placement estimate, which is -0.10 to +0.17 ns off their extraction. A
+  fourth attempt, a balance on the extracted wires after routing (`make
+  clock-balance`, not part of the release build), met both on the
+  same base in a trial (`runs/31-clock-balance.rst`): skew 0.254 ns and SRAM
+  leads 0.671 to 0.858 ns on its extraction, sign-off's setup +1.478 ns, hold
+  +0.023 ns, clock checks passed and 60.74 mW, with 86 buffers added and 5
+  removed. It came after the build of record had started, so it is not in
+  release 1.3; adopting it means a new base, both revisions made again and a
+  full `make signoff`.
+- Base hold at the fast corner is +0.020 ns (release 1.2: +0.066), on the
+  product to truncation paths, where the gated product register is clocked
+  0.22 ns early; with the kit's Liberty in the view session the same path
+  holds by -0.000 ns (under half a picosecond short) in the base and in
+  revision 2. Revision 2's setup fell to +1.015 ns (1.235 in release 1.2).
 - The flow and the hand-off Liberty models use the kit's standard-cell
   Liberty (revision 0.1.4), while sign-off times with an older copy
   (revision 0.1.3). The kit's input capacitance ranges lengthen chains of
   small gates. On release 1.1's views, fast-corner hold read 0.016 ns worse
   in the view sessions, the `reg_req` setup arc of the models 0.143 ns longer,
   and revision 2's flag path 0.272 ns worse than at sign-off
-  (`runs/10-hand-off-views.rst`, `runs/20-view-timing.rst`); these
-  differences were not measured again on release 1.2.
+  (`runs/10-hand-off-views.rst`, `runs/20-view-timing.rst`).
 - The block draws no density fill, and the chip top fills over it (integration
-  notes, section Density fill). The kit's density rules, run on the new base
-  (`runs/22-new-base.rst`), find the global minimum of Activ (31.60% of 35%),
-  Metal1 to Metal5 (24.96%, 12.12%, 16.33%, 11.77%, 9.49% of 35%) and
-  TopMetal2 (0%, which belongs to the top) not reached, with the SRAMs' own
-  shapes counted. Their 800 um coverage windows do not fit the 722 um high
-  die and are judged only on the chip. Sign-off's drc does not run these
-  rules unless asked.
-- Area to recover in a later revision: 4,861 tie cells, one for each tied
-  pin (about 30,900 um2 if shared by eight), and the blocked SRAM side gaps
-  and ends (0.21 mm2, 8% of the core).
+  notes, section Density fill). The kit's density rules were last run on
+  release 1.2's base (`runs/22-new-base.rst`): the global minimum of Activ
+  (31.60% of 35%), Metal1 to Metal5 (24.96%, 12.12%, 16.33%, 11.77%, 9.49% of
+  35%) and TopMetal2 (0%, which belongs to the top) not reached, with the
+  SRAMs' own shapes counted. They were not run on release 1.3.
+- The blocked SRAM side gaps and ends (0.21 mm2, 8% of the core) still have
+  no rows; the goals were met without them.
 - The release runs leave out the kit's extra DRC rules (a release of over
-  10,000 cells); run 25's sign-off runs ran them and passed.
+  10,000 cells); run 30's sign-off runs ran them (862 rules) and passed.
 
 ## Tools
 
@@ -180,6 +174,8 @@ revision's patched tree with `signoff run signoff/rbf_slice_<revision>.toml
 | `make signoff` | the base and both revisions to GDS, `signoff` on each of the three configurations, and the project's own scripts on each |
 | `make pin-compare` | outline, pins, pin order and SRAM places of `$(BUILD)/final` against release 1.1's (`tests/cases/pins_release_1.1.txt`) |
 | `make eco-picture REVISION=eco1` | the revision's added cells and the registers they feed, in `build/eco1/final/site.png` |
+| `make power-breakdown` | power at the workload by group (clock network, registers by unit, logic, SRAMs, leakage) on a final database, against sign-off's `power_mw`, from a sign-off run's SPEF and activity (`POWER_RUN`, default `build/signoff/full`) |
+| `make clock-balance` | trial stage, not part of the release build: the clock balance on extracted wires as an ECO on the routed base, to GDS in `build/balance/final/` (`runs/31-clock-balance.rst`) |
 | `make views` | SPEF (sign-off's extraction, capacitance x 1.12 slow and x 0.88 fast) and Liberty for the slow and fast corners, SDC of `func` and `shift`, LEF, netlist and GDS of `$(BUILD)/final` in `$(BUILD)/views`, for `BUILD=build/flow`, `build/eco1` or `build/eco2` |
 | `make revision-tree REVISION=eco1` | the patched copy of `rtl/`, `tb/`, `model/` and generated cases in `build/eco1/tree/` |
 | `make ci` | the CI checks above |

@@ -54,3 +54,6 @@
 | 28-gated-base, candidate C | flow before f2a8d16 | GDS; sign-off could not read the netlist (a cell and a net of one name) | | | | 0 | not run | | |
 | 28-gated-base, candidate D | f2a8d16 | GDS; equiv, gatesim, power, ir, slack, electrical, clocks passed; own clock report failed (skew 0.472 ns, one SRAM lead 0.919 ns); revision 1's stage failed after its third hold round, revision 2's passed | +1.512 | 0 | +0.020 (fast) | 0 | not run | 784,733 | 60.48 mW; 28,649 at synthesis, 37,318 placed |
 | 29-release-build | f2a8d16, then 74a6d0a | make signoff: base and revision 2 to GDS; revision 1's stage failed after three hold rounds, then built at 74a6d0a (249 added); stopped before its sign-off runs; signoff run --release on each database: every item but record passed | +1.512, revision 2 +1.015 | 0 | +0.020 (fast) | 0 | 0 markers (extra rules not run) | 784,733; revision 2 785,143 | 60.48 mW, revision 2 60.51 mW |
+| 30-release-build, first build | 4d73308 | make signoff: three signoff runs SIGNOFF PASS; own scan shift failed on all three and the bad power case gave no failure line (checks run two at a time under make -j2); stopped during the equivalence proof; signoff run --release on its databases SIGNOFF PASS on all three; make views | +1.512, +1.279, +1.015 | 0 | +0.020, +0.034, +0.020 (fast) | 0 | 0 markers | 784,733, 787,814, 785,143 | 60.48, 60.56, 60.51 mW; databases identical to run 29 |
+| 30-release-build, build of record | 5700158 | make signoff: GDS of all three (databases identical to the first build), three signoff runs SIGNOFF PASS, own scripts pass but the clock report (skew, SRAM lead: pending), make rtl-equiv PASS and its bad case refuted; make exited with an error from the clock report | +1.512, +1.279, +1.015 | 0 | +0.020, +0.034, +0.020 (fast) | 0 | 0 markers | 784,733, 787,814, 785,143 | 60.48, 60.56, 60.51 mW; release 1.3 |
+| 31-clock-balance | scratch, then cb9658f and 7e7668d | trial stage on the release base: balance on extracted wires, GDS; signoff run --only slack, clocks, electrical, size, power passed | +1.478 | 0 | +0.023 (fast) | 0 | not run | about 785,470 (estimated) | skew 0.472 to 0.254 ns; 86 buffers added, 5 removed; 60.74 mW |
