@@ -60,9 +60,11 @@ Findings on the plan
        core's acknowledge. ``reg_ack`` rises with cleared read data and the
        write is lost. A request raised during a port reset is performed.
      - serious
-     - ``reg_req`` is registered on ``port_clk``. The port front end is held in
-       reset while either reset is asserted and released on ``port_clk``. A
-       request still held after both resets is performed once.
+     - ``reg_req`` is registered on ``port_clk``. A core reset clears the
+       request to the core through a synchronizer on ``port_clk``, a port reset
+       clears ``reg_ack`` and leaves the request standing, and the front end
+       takes nothing while either domain is in reset. A request still held
+       after the resets is handled once (X1, X2).
      - ``+test=handshake_reset +seed=1``: each reset at its minimum length in
        every core clock of a read and a write handshake, and
        ``+test=resets +seed=1`` and ``+seed=2``: each reset in mid-traffic
@@ -412,3 +414,53 @@ the budgets, the ECO rules and the sign-off checks.
      - ``scripts/cell_origin.tcl`` on release 1.2's base and on each
        candidate (``runs/27-flow-recovery.rst``,
        ``runs/28-gated-base.rst``)
+
+Findings on the reset handling
+------------------------------
+
+Reset cases worked through the interface specification, with the sequencer
+holding ``reg_req`` for as long as the handshake allows, found three faults of
+the base RTL, in the base and both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - X1
+     - Request X is acknowledged at p0+3 and ``reg_req`` is still high when a
+       core reset (or a port reset after p0+4) clears the front end. The front
+       end takes X again after the release, the sequencer lowers ``reg_req``
+       and raises Y, and takes the acknowledge of the repeated X as Y's. Y is
+       lost, or a read returns the wrong register.
+     - serious
+     - A flag without reset records that the sequencer has sampled
+       ``reg_ack`` high and clears only when ``reg_req`` is sampled low. No
+       request is taken or acknowledged while it is set.
+     - ``+test=handshake_reset +seed=1``: the repeated request after a core
+       reset and after a port reset, for a write and a read
+   * - X2
+     - A write of STATUS is performed, and a port reset falls before
+       ``reg_ack`` rises. EMPTY is set again during the reset. The front end
+       takes the held write again after the release and clears the new event.
+     - minor
+     - A port reset leaves the request to the core standing, and the core's
+       acknowledge crosses through a synchronizer without reset, so the held
+       request is acknowledged after the release without a second access.
+     - ``+test=handshake_reset +seed=1``: the STATUS write across a port
+       reset
+   * - X3
+     - The SRAM enable, write and read registers had the core reset as an
+       asynchronous clear, so a reset falling within the macro's setup or hold
+       window (A_WEN setup up to 0.97 ns, hold up to 0.38 ns) could corrupt
+       the word written in that slot.
+     - minor
+     - These registers have no reset and take the idle request, which the
+       reset state gives, at the next clock edge.
+     - ``make macro-controls``: every SRAM's A_MEN, A_WEN and A_REN comes from
+       a register whose clear and set are tied off, on the placed database in
+       CI and on each routed database

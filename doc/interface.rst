@@ -44,7 +44,7 @@ port                   width        dir  edge    clock         timing
 
 ``adc_data`` carries channel c in bits 12c+11 to 12c, and ``psum_in`` and
 ``psum_out`` carry line 0 in bits 23:0 and line 1 in bits 47:24. The
-parameter CHANNELS (default 8, from 5 to 8) sets the width of ``adc_data``.
+parameter CHANNELS (default 6, from 6 to 8) sets the width of ``adc_data``.
 
 ``psum_out`` carries a sum only in clocks with ``psum_out_valid`` high and is
 unspecified in other clocks. ``scan_en`` and ``scan_mode`` are held at 0 in
@@ -69,7 +69,9 @@ acknowledge low. At p0 it captures ``reg_addr``, ``reg_write`` and
 ``reg_wdata`` into registers without reset, and the core uses only these
 copies. Later changes of the address and data pins do not affect the access.
 The sequencer must hold ``reg_req`` high until ``reg_ack`` rises. Lowering it
-earlier does not cancel the access.
+earlier does not cancel the access, but ``reg_ack`` then does not rise for it,
+since the front end raises ``reg_ack`` only at an edge where it samples
+``reg_req`` high.
 
 =============================================  ==============================
 event                                          port_clk edge
@@ -210,37 +212,67 @@ synchronizer on ``port_clk``, so a core reset changes ``reg_ack`` only at
    * - ``core_rst_n`` alone
      - Every register of the address map takes its reset value at once, no
        line is active, the write counts restart at 0, the alignment buffer is
-       empty and ``psum_out_valid`` is low. ADC samples and upstream sums are
-       ignored until two ``core_clk`` edges after release. The SRAM contents
-       are kept. The front end works on until the second ``port_clk`` edge
-       after ``core_rst_n`` falls and is idle, with ``reg_ack`` low and no
-       request to the core, from the third. It takes a held request again at
-       the third ``port_clk`` edge after the core is released.
+       empty and ``psum_out_valid`` is low. The active copies of the shadowed
+       registers take the same reset values (D 2, L 0, every channel field 0).
+       ADC samples and upstream sums sampled at the first and second
+       ``core_clk`` edges after ``core_rst_n`` rises are ignored, and taken
+       from the third. The SRAM contents are kept, and an SRAM access in
+       progress is completed or cancelled at a clock edge. The front end works
+       on until the second ``port_clk`` edge after ``core_rst_n`` falls and is
+       idle, with ``reg_ack`` low and no request to the core, from the third.
+       It can take a request again at the third ``port_clk`` edge after the
+       core's reset synchronizer releases it (at the second ``core_clk`` edge
+       after ``core_rst_n`` rises).
    * - ``port_rst_n`` alone
-     - The front end is idle at once, with ``reg_ack`` low and no request to
-       the core. The core registers are unchanged, and an access that the core
-       has begun completes. The front end takes a held request at the third
-       ``port_clk`` edge after ``port_rst_n`` rises.
+     - ``reg_ack`` falls at once, and the front end takes no request. The core
+       registers are unchanged. A request taken at p0 before ``port_rst_n``
+       falls stays with the core and is performed once, since the core has it
+       from p0. The front end can take a request again, or give the
+       acknowledge of this one, at the third ``port_clk`` edge after
+       ``port_rst_n`` rises.
    * - both
      - Both of the above. The order of assertion and of release is free, and
-       the front end takes a held request only when both domains are released.
+       the front end takes a request only when both domains are released.
 
-A request that is still held high when the front end is released is performed
-then, once. A write repeated in this way does no harm, and a read returns the
-register as it stands then. An access that the core completed before a core
-reset can still raise ``reg_ack`` at the first or second ``port_clk`` edge
-after ``core_rst_n`` falls, exactly as it would without the reset. Its read
-data are right, because the core's read register has no reset. From the third
-edge on, ``reg_ack`` stays low until a new access is acknowledged. No port
-takes a transfer while the logic behind it is in reset.
+The sequencer samples ``reg_ack`` at ``port_clk`` edges, as the front end
+does. A request counts as acknowledged once the front end samples ``reg_ack``
+high at a ``port_clk`` edge with ``reg_req`` high (p0 + 4 at the earliest). A
+request that has been acknowledged is never performed or acknowledged again:
+after either reset the front end waits until it samples ``reg_req`` low, and
+the next request is taken after that. The record of the acknowledge has no
+reset, so after power-up the front end takes its first request only after it
+has sampled ``reg_req`` low at one ``port_clk`` edge. Other requests that are
+still held high when the front end is released are handled once, as follows.
+With both resets, the row of the core reset applies.
+
+=====================================================  ==========================================
+request held high at the release                       outcome
+=====================================================  ==========================================
+taken before a port reset, not acknowledged            ``reg_ack`` rises at the release, with the
+                                                       read data of the access, which is not
+                                                       performed again
+taken before a core reset, not acknowledged            taken again at the release and performed
+                                                       on the reset registers, with the address
+                                                       and data pins as they are then
+not taken before the reset, or raised in it            taken at the release and performed once
+=====================================================  ==========================================
+
+A request taken before a port reset whose ``reg_req`` is sampled low during
+the reset is withdrawn after the core has performed it, and ``reg_ack`` does
+not rise for it. An access that the core completed before a core reset can
+still raise ``reg_ack`` at the first or second ``port_clk`` edge after
+``core_rst_n`` falls, exactly as it would without the reset. Its read data are
+right, because the core's read register has no reset. From the third edge on,
+``reg_ack`` stays low until a new access is acknowledged. No port takes a
+transfer while the logic behind it is in reset.
 
 Each reset must be held low for at least 200 ns (four ``port_clk`` cycles),
 with both clocks running. Core reset must be seen by the front end's
 synchronizer at one ``port_clk`` edge with margin, and from an unknown state
 the two synchronizer flops and the front end then need three edges to clear,
-which four cycles cover. Port reset acts asynchronously, and the same length
-lets the core see the request drop and release its acknowledge (four
-``core_clk`` edges) before the front end can start again.
+which four cycles cover. Port reset acts asynchronously on ``reg_ack``, and the same length lets the
+core complete an access taken before it (about five ``core_clk`` edges) and
+release its acknowledge when the request is withdrawn.
 
 Concurrent events
 =================
@@ -264,7 +296,7 @@ clock of a register access.
    * - ``adc_start`` between two words of one register
      - without COMMIT the old active set is kept. With COMMIT set, the copy takes the shadow as it is, so COMMIT must be written last
    * - ``adc_start`` during a line
-     - before period D + L + 6, EARLY is set, the old line ends at once and the new line starts. Later, a normal start
+     - before period D + L + 6, EARLY is set, the old line ends at once and the new line starts. Later, a normal start. RANGE of an output period that began before the start is still set
    * - ``adc_start`` with ``adc_valid`` low
      - ignored
    * - read of a status bit, set at clock s
@@ -284,10 +316,11 @@ clock of a register access.
    * - own sum pushed at clock a+1 of a line start sampled at clock a, or later, while the old line is still in flight
      - discarded (see the early start in the specification)
    * - CHAIN_HEAD written during a line
-     - acts at once, and sums in flight are then handled by the new role
+     - acts from clock A+2. Own sums pushed at A+2 or later, and upstream sums that reach the add register at A+2 or later (sampled at the west pins at A or later), are handled by the new role
    * - ``reg_req`` raised while a reset is asserted
      - held, and performed once after release
    * - ``reg_addr`` or ``reg_wdata`` changed while ``reg_req`` is high
-     - no effect, the captured copies are used
+     - no effect, the captured copies are used. A request that a core reset
+       makes the front end take again captures the pins anew at its new p0
    * - ``adc_valid`` or ``psum_in_valid`` during core reset
      - ignored

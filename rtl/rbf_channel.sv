@@ -211,18 +211,20 @@ module rbf_channel (
     tag_t        capture_tag;
     logic [23:0] capture;
 
+    // The macro's controls have no asynchronous clear, so that a core reset changes them only at a
+    // clock edge. In reset the slot requests are idle, and the next edge takes that.
+    always_ff @(posedge clk) begin
+        memory_enable <= next_enable;
+        memory_write <= next_write;
+        memory_read <= next_enable && !next_write;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            memory_enable <= 1'b0;
-            memory_write <= 1'b0;
-            memory_read <= 1'b0;
             request_tag <= '0;
             access_tag <= '0;
             capture_tag <= '0;
         end else begin
-            memory_enable <= next_enable;
-            memory_write <= next_write;
-            memory_read <= next_enable && !next_write;
             request_tag <= next_tag;
             access_tag <= request_tag;
             capture_tag <= access_tag;

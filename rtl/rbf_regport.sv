@@ -20,6 +20,7 @@ module rbf_regport (
     logic        core_ready;
     logic        core_ack;
     logic        request;
+    logic        answered;
     logic        held_write;
     logic [7:0]  held_address;
     logic [15:0] held_data;
@@ -38,30 +39,47 @@ module rbf_regport (
         .data_out(core_ready)
     );
 
-    assign take = core_ready && !request && !reg_ack && reg_req && !core_ack;
-    assign answer = core_ready && request && !reg_ack && core_ack;
+    assign take = core_ready && !request && !reg_ack && !answered && reg_req && !core_ack;
+    assign answer = core_ready && request && !reg_ack && !answered && reg_req && core_ack;
+
+    // A port reset leaves the request to the core standing, so that an access taken before it is
+    // performed once and acknowledged once. The request is withdrawn once reg_req is low and the
+    // core has answered, or at once in a port reset.
+    always_ff @(posedge port_clk) begin
+        if (!core_ready) begin
+            request <= 1'b0;
+        end else if (take && port_rst_n) begin
+            request <= 1'b1;
+        end else if (!reg_req && (reg_ack || answered || core_ack || !port_rst_n)) begin
+            request <= 1'b0;
+        end
+    end
 
     always_ff @(posedge port_clk or negedge port_rst_n) begin
         if (!port_rst_n) begin
-            request <= 1'b0;
             reg_ack <= 1'b0;
         end else if (!core_ready) begin
-            request <= 1'b0;
             reg_ack <= 1'b0;
-        end else if (take) begin
-            request <= 1'b1;
         end else if (answer) begin
             reg_ack <= 1'b1;
-        end else if (request && reg_ack && !reg_req) begin
-            request <= 1'b0;
-        end else if (!request && reg_ack && !core_ack) begin
+        end else if (!request && !core_ack) begin
             reg_ack <= 1'b0;
         end
     end
 
-    // address, data and read data have no reset and hold while the front end is in reset
+    // Set once the sequencer has sampled reg_ack high, and cleared only by reg_req low, so that
+    // no reset lets a request that was acknowledged be taken or answered again. No reset.
     always_ff @(posedge port_clk) begin
-        if (take && port_rst_n) begin
+        if (!reg_req) begin
+            answered <= 1'b0;
+        end else if (reg_ack && request) begin
+            answered <= 1'b1;
+        end
+    end
+
+    // address, data and read data have no reset
+    always_ff @(posedge port_clk) begin
+        if (take) begin
             held_write <= reg_write;
             held_address <= reg_addr;
             held_data <= reg_wdata;
@@ -79,9 +97,10 @@ module rbf_regport (
         .data_out(core_request)
     );
 
+    // no port reset, so that take waits for the core to drop an acknowledge begun before the reset
     rbf_sync u_ack (
         .clk(port_clk),
-        .rst_n(port_rst_n),
+        .rst_n(1'b1),
         .data_in(acknowledge),
         .data_out(core_ack)
     );
