@@ -16,7 +16,7 @@ export BUILD_DIR = $(BUILD)
 export FLOW_MODE
 
 .PHONY: all synth scan floorplan pins grid global_place chains place audit report check-floorplan \
-	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad frozen-compare frozen-compare-bad pin-compare pin-compare-bad pin-reference power-breakdown power-breakdown-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views clock-balance signoff ci-place ci-physical ci-function ci FORCE
+	check-floorplan-bad early picture rtl-equiv rtl-equiv-bad cts global_route detail_route final gds clock-report clock-report-bad macro-controls macro-controls-bad frozen-compare frozen-compare-bad pin-compare pin-compare-bad pin-reference power-breakdown power-breakdown-bad sim-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad latency latency-bad views clock-balance signoff ci-place ci-physical ci-function ci FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only
@@ -243,6 +243,20 @@ reset-sim-bad:
 	$(MAKE) BUILD=$(BUILD) SIM_STAGE=$(SIM_STAGE) reset-sim CASE=tests/cases/reset_cut.tcl > $(BUILD)/reset_sim_bad.log 2>&1 \
 		&& { echo "reset-sim passed an output without reset"; exit 1; } || grep -E '^reset: ' $(BUILD)/reset_sim_bad.log | head -3
 
+# the SRAM enable, write and read pins from registers without an asynchronous clear or set
+macro-controls:
+	SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).odb $(OPENROAD) scripts/macro_controls.tcl \
+		2>&1 | tee $(BUILD)/$(AUDIT_STAGE)/macro_controls.log | grep -E '^(check|FAIL|PASS)'
+
+macro-controls-bad:
+	log=$(BUILD)/$(AUDIT_STAGE)/macro_controls_bad.log; \
+	if SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(AUDIT_STAGE)/$(DESIGN).odb CASE=tests/cases/macro_control_async.tcl \
+		$(OPENROAD) scripts/macro_controls.tcl > $$log 2>&1; then \
+		echo "macro-controls passed an SRAM control with an asynchronous clear"; exit 1; \
+	fi; \
+	grep -q '^check: [1-9][0-9]* failures' $$log || { echo "macro-controls did not finish"; tail -n 5 $$log; exit 1; }; \
+	grep '^FAIL' $$log | head -n 3 | sed 's|^|tests/cases/macro_control_async.tcl: |'
+
 # registers on every path from psum_in to psum_out, at most four
 latency:
 	SETTINGS=flow/settings.tcl DATABASE=$(BUILD)/$(SIM_STAGE)/$(DESIGN).odb $(OPENROAD) scripts/psum_latency.tcl \
@@ -373,7 +387,7 @@ views:
 # the same work folder: under make -j2 the scan shift simulated the bad case's netlist and
 # failed on all three databases.
 OWN_CHECKS := check-floorplan pin-compare clock-report latency latency-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
-	clock-report-bad check-floorplan-bad
+	clock-report-bad check-floorplan-bad macro-controls macro-controls-bad
 SIGNOFF_THREADS := 5
 signoff: gds $(REVISIONS)
 	@mkdir -p build/signoff
@@ -474,7 +488,7 @@ revision-bad: revision-tree
 # routability modes of the placer
 ci-place:
 	$(MAKE) BUILD=build/ci FLOW_MODE=ci chains
-	$(MAKE) BUILD=build/ci FLOW_MODE=ci AUDIT_STAGE=chains audit check-floorplan check-floorplan-bad
+	$(MAKE) BUILD=build/ci FLOW_MODE=ci AUDIT_STAGE=chains audit check-floorplan check-floorplan-bad macro-controls macro-controls-bad
 
 ci-physical: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/ci/chains/$(DESIGN).odb --out build/ci/early -j 4
