@@ -35,8 +35,9 @@ output and gives each line its interpolation phase. The line controller
 (``rbf_line``) counts the periods of a scan line and tells every channel when
 to prime its windows, when outputs are due and when the aperture opens.
 
-CHANNELS may be set from 5 to 8. The adder trees always have three levels, so
-the timing in this document holds for every value in that range. Each channel
+CHANNELS may be set from 6 to 8, the range for which the floorplan places the
+SRAM row. The adder trees always have three levels, so the timing in this
+document holds for every value in that range. Each channel
 has one SRAM, so the slice holds CHANNELS macros.
 
 CHANNELS is 6 in the built slice. The first full-size placement at 8 channels
@@ -176,10 +177,15 @@ line 1 at a+7 and slot 3 at a+8 of the period.
 
 A sample is right only when it was written, and not yet overwritten, when its
 word was read. With lag_n = D + n - p_n this holds for every sample of output
-n when 2 <= lag_n <= 1,022. The top read of period D+n needs sample p_n+2,
-written in period p_n+2 <= D+n, and the oldest sample p_n-1 is overwritten
-only in period p_n+1,023. The lower words were read earlier, when their
-samples were the newest ones needed.
+n when lag_m is within 2 to 1,022 for every output m from 0 to n. The top read
+of period D+n needs sample p_n+2, written in period p_n+2 <= D+n, and the
+oldest sample p_n-1 is overwritten only in period p_n+1,023. The lower words
+were read earlier, as the top words of earlier outputs. A line that starts
+below the minimum LINE_DELAY can therefore give wrong outputs even after its
+lag has come into range: with a rate below 1.0, words that periods D-1 and D
+read before their samples were written stay in the window until the top word
+has moved past them (for example D = 2, every channel at POS0 = 4.0, rate 0,
+steering 0, L = 30).
 
 * The minimum LINE_DELAY of a slice is D = max(2, p_0 + 2) over every channel
   and both lines, with p_0 taken from POS0 and STEER_l as a signed number.
@@ -333,7 +339,10 @@ setting COMMIT and reading it back as clear, so a set is never torn across a
 line start.
 
 LINE_DELAY, LINE_LENGTH and all channel registers are shadowed. CHAIN_HEAD
-acts at once and must be changed only between lines.
+is not shadowed. Written with access clock A, it acts from clock A+2, so it
+should be changed between lines. Written during a line, the new role takes the
+own sums pushed at A+2 or later and the upstream sums that reach the add
+register at A+2 or later (sampled at the west pins at A or later).
 
 Line spacing and the early start
 --------------------------------
