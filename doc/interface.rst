@@ -226,8 +226,8 @@ synchronizer on ``port_clk``, so a core reset changes ``reg_ack`` only at
    * - ``port_rst_n`` alone
      - ``reg_ack`` falls at once, and the front end takes no request. The core
        registers are unchanged. A request taken at p0 before ``port_rst_n``
-       falls stays with the core and is performed once, since the core has it
-       from p0. The front end can take a request again, or give the
+       falls stays with the core and is performed once, because a port reset
+       does not clear the request to the core. The front end can take a request again, or give the
        acknowledge of this one, at the third ``port_clk`` edge after
        ``port_rst_n`` rises.
    * - both
@@ -270,9 +270,10 @@ Each reset must be held low for at least 200 ns (four ``port_clk`` cycles),
 with both clocks running. Core reset must be seen by the front end's
 synchronizer at one ``port_clk`` edge with margin, and from an unknown state
 the two synchronizer flops and the front end then need three edges to clear,
-which four cycles cover. Port reset acts asynchronously on ``reg_ack``, and the same length lets the
-core complete an access taken before it (about five ``core_clk`` edges) and
-release its acknowledge when the request is withdrawn.
+which four cycles cover. Port reset acts asynchronously on ``reg_ack``, and
+the same length lets the core complete an access taken before it (about five
+``core_clk`` edges) and release its acknowledge when the request is
+withdrawn.
 
 Concurrent events
 =================

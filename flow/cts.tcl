@@ -16,6 +16,54 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm core_clk] getNet]
 
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+proc centre_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The builder buffers no net that a clock gate drives to a cluster's worth of registers, so
+# such a gate placed far from its registers drives the whole wire itself (a carry gate with
+# one register 357 um away gave a clock slew of 227 ps). Each such gate moves to the centre of
+# its registers before the tree is built.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set registers [clock_sinks $gate_net]
+    if {[llength $registers] == 0 || [llength $registers] > $clock_cluster_size} {
+        continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set sum_x 0
+    set sum_y 0
+    set farthest 0
+    foreach iterm $registers {
+        lassign [centre_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+    if {$farthest > $gate_reach * $dbu} {
+        $inst setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+        incr gates_moved
+    }
+}
+if {$gates_moved > 0} {
+    detailed_placement
+}
+puts "cts: $gates_moved clock gates moved to their registers"
+
 # The SRAM clock pins come off the register tree while it is built, and are hung on an
 # earlier tap afterwards, so that each SRAM is clocked about 0.7 ns ahead of its registers.
 set sram_clock_pins {}
@@ -43,15 +91,6 @@ set_propagated_clock [all_clocks]
 set clock_net [[$block findBTerm core_clk] getNet]
 progress "register tree built"
 
-proc clock_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
-        }
-    }
-    return $sinks
-}
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -60,11 +99,6 @@ proc driver_of {net} {
         }
     }
     return NULL
-}
-
-proc centre_of {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # latest rising arrival at a pin, in ns
