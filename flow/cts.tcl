@@ -16,54 +16,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm core_clk] getNet]
 
-proc clock_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
-        }
-    }
-    return $sinks
-}
-proc centre_of {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The builder buffers no net that a clock gate drives to a cluster's worth of registers, so
-# such a gate placed far from its registers drives the whole wire itself (a carry gate with
-# one register 357 um away gave a clock slew of 227 ps). Each such gate moves to the centre of
-# its registers before the tree is built.
-set gates_moved 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gate_net [[$inst findITerm GCLK] getNet]
-    set registers [clock_sinks $gate_net]
-    if {[llength $registers] == 0 || [llength $registers] > $clock_cluster_size} {
-        continue
-    }
-    lassign [$inst getLocation] gate_x gate_y
-    set sum_x 0
-    set sum_y 0
-    set farthest 0
-    foreach iterm $registers {
-        lassign [centre_of $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
-        set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
-    }
-    if {$farthest > $gate_reach * $dbu} {
-        $inst setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-        incr gates_moved
-    }
-}
-if {$gates_moved > 0} {
-    detailed_placement
-}
-puts "cts: $gates_moved clock gates moved to their registers"
-
 # The SRAM clock pins come off the register tree while it is built, and are hung on an
 # earlier tap afterwards, so that each SRAM is clocked about 0.7 ns ahead of its registers.
 set sram_clock_pins {}
@@ -91,6 +43,15 @@ set_propagated_clock [all_clocks]
 set clock_net [[$block findBTerm core_clk] getNet]
 progress "register tree built"
 
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -99,6 +60,11 @@ proc driver_of {net} {
         }
     }
     return NULL
+}
+
+proc centre_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # latest rising arrival at a pin, in ns
@@ -163,6 +129,46 @@ proc clock_source {net} {
         set net [[$inst findITerm A] getNet]
     }
 }
+
+# The builder buffers no net that a clock gate drives to a cluster's worth of registers, so a
+# gate placed far from its registers drives the whole wire itself (a carry gate with one
+# register 357 um away gave a clock slew of 227 ps). Such a gate gets a clock buffer beside
+# it, which drives the wire, and the balance below counts its delay.
+set gate_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set gates_buffered 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set registers [clock_sinks $gate_net]
+    if {[llength $registers] == 0 || [llength $registers] > $clock_cluster_size} {
+        continue
+    }
+    lassign [centre_of [$inst findITerm GCLK]] gate_x gate_y
+    set farthest 0
+    foreach iterm $registers {
+        lassign [centre_of $iterm] x y
+        set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+    if {$farthest <= $gate_reach * $dbu} {
+        continue
+    }
+    set name "[$inst getName]_drive"
+    set buffer [odb::dbInst_create $block $gate_buffer $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+    incr gates_buffered
+}
+puts "cts: $gates_buffered clock gates with far registers buffered"
 
 set leaves {}
 foreach net [$block getNets] {

@@ -105,8 +105,8 @@ set clock_fanout_limit 8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
-# a gate with a cluster's worth of registers drives their wire unbuffered
-set gate_reach 100
+# a gate's own registers farther than this get a buffer at the gate
+set gate_reach 250
 set eco_leaf_limit 6
 set eco_leaf_reach 150
 set sram_clock_lead 0.7
