@@ -32,8 +32,8 @@ At six channels (0.687 mm2 of cells after scan replacement) and the SRAMs
 
 These are the figures of the first frozen netlist, and the outline has been
 frozen since. The floorplan script takes its 187 rows as a setting, and the
-floorplan check holds them. The clock-gated netlist of release 1.3 has 0.670
-mm2 of cells after scan replacement and starts at 45.2%.
+floorplan check holds them. The netlist of release 1.4 has 0.670 mm2 of
+cells after scan replacement and starts at 45.2%.
 
 The SRAMs stand in one row on the south edge of the core, orientation MX, with
 channel 0 at the west end. Each is centred in its channel's column where the
@@ -103,21 +103,22 @@ The static IR drop limit of 3% of the supply covers the whole path from the
 bumps to the cells, so the block's drop and that of the chip top's grid add.
 The block takes 0.5% (6 mV at 1.2 V) from its TopMetal1 straps down to any
 cell and leaves 2.5% (30 mV) to the chip top, from the bumps to those straps.
-The block's own drop is 0.035% on ``VDD`` and 0.032% on ``VSS`` (sign-off of
-the base in run 30, fed from every TopMetal1 strap, at the workload's 60.48
-mW), well inside its share.
+Sign-off holds the block to that share. The block's own drop is 0.028% on
+``VDD`` and 0.036% on ``VSS`` in the base and in both revisions (sign-off in
+run 32, fed from every TopMetal1 strap, at the workload's 58.92 to 58.98 mW),
+well inside its share.
 
 Power
 -----
 
 At the workload of the testbench (a full scan line at 120 MHz, sign-off's
 typical corner of 1.20 V and 25 C, with the activity of the bench on the
-routed netlist and glitches left out) the base draws 60.48 mW (run 30):
-18.06 mW in the clock network, 22.30 mW in the registers, 10.47 mW in the
-logic and 9.66 mW in the six SRAMs, of which 0.012 mW is leakage. The SRAMs'
+routed netlist and glitches left out) the base draws 58.92 mW (run 32):
+16.49 mW in the clock network, 22.24 mW in the registers, 10.53 mW in the
+logic and 9.65 mW in the six SRAMs, of which 0.012 mW is leakage. The SRAMs'
 share comes from their Liberty's typical-corner power tables. Revision 1
-draws 60.56 mW and revision 2 60.51 mW. A chain of 11 slices draws
-about 665 mW at this workload, against 792 mW with release 1.2's 72.00 mW.
+draws 58.98 mW and revision 2 58.96 mW. A chain of 11 slices draws
+about 649 mW at this workload.
 
 Layers
 ------
@@ -144,14 +145,15 @@ and Metal1 to Metal5 are under their minimums over the block.
 
 The table gives the densities that the block leaves to the chip top. The
 figures for the whole block come from the PDK's density rules on the base of
-release 1.2 (run 22); they were not run on release 1.3, whose base has the
-same outline, SRAMs and grid and about 5% less cell area. The block's GDS contains the SRAM layout, and these
-figures include the SRAMs. The other columns were measured with KLayout on
-release 1.1's GDS (run 16), whose totals were within 0.12 points of these on
-every layer, and were not measured again. The layers were counted as the
-density rules count them (drawn and filler shapes less slits). The SRAM
-footprints are the six 416.64 x 191.34 um outlines and take 18.35% of the
-die. A column is 800 um wide and spans the full die height.
+release 1.4 (run 32, 590 rules with the density rules; the revisions were
+not run). The block's GDS contains the SRAM layout, and these figures include
+the SRAMs. The other columns were measured with KLayout on release 1.1's GDS
+(run 16) and were not measured again; release 1.1's totals lay within 0.12
+points of release 1.2's (run 22) on every layer, and release 1.4's block
+column lies within 0.47 points of release 1.2's. The layers were counted as the density
+rules count them (drawn and filler shapes less slits). The SRAM footprints
+are the six 416.64 x 191.34 um outlines and take 18.35% of the die. A column
+is 800 um wide and spans the full die height.
 
 .. list-table::
    :header-rows: 1
@@ -166,49 +168,49 @@ die. A column is 800 um wide and spans the full die height.
      - lowest column
    * - Activ
      - AFil.g 35%, AFil.g1 55%
-     - 31.60%
+     - 31.21%
      - 35.34%
      - 30.78%
      - AFil.g2 25%, AFil.g3 65%
      - 29.64%
    * - GatPoly
      - GFil.g 15%
-     - 22.67%
+     - 23.14%
      - 20.03%
      - 23.25%
      - none
      -
    * - Metal1
      - M1.j 35%, M1.k 60%
-     - 24.96%
+     - 24.49%
      - 38.62%
      - 21.92%
      - M1Fil.h 25%, M1Fil.k 75%
      - 22.12%
    * - Metal2
      - M2.j 35%, M2.k 60%
-     - 12.12%
+     - 12.06%
      - 37.39%
      - 6.58%
      - M2Fil.h 25%, M2Fil.k 75%
      - 10.80%
    * - Metal3
      - M3.j 35%, M3.k 60%
-     - 16.33%
+     - 16.22%
      - 41.06%
      - 10.90%
      - M3Fil.h 25%, M3Fil.k 75%
      - 13.62%
    * - Metal4
      - M4.j 35%, M4.k 60%
-     - 11.77%
+     - 11.76%
      - 47.81%
      - 3.81%
      - M4Fil.h 25%, M4Fil.k 75%
      - 10.06%
    * - Metal5
      - M5.j 35%, M5.k 60%
-     - 9.49%
+     - 9.56%
      - 23.16%
      - 6.56%
      - M5Fil.h 25%, M5Fil.k 75%
@@ -299,12 +301,12 @@ pins, the pin order, the outline, the clock tree and the TopMetal1 straps of
 each revision to the base, and ``scripts/frozen_compare.tcl`` holds the SRAM
 places and every supply shape below TopMetal1.
 
-The base of release 1.3 clocks its windows, focus units and apodization
-stages through clock gates, and its function at the ports is that of every
-earlier release. Its outline, pins, pin order and SRAM places are exactly
-those of release 1.1 (``make pin-compare``), so a top built against release
-1.1's abstract keeps its connections. Its timing views, internal timing and
-power are new.
+The base of release 1.4 performs and acknowledges each register request
+once across either reset (interface specification, section Resets), and its
+function at the ports outside a reset is that of every earlier release. Its
+outline, pins, pin order and SRAM places are exactly those of release 1.1
+(``make pin-compare``), so a top built against release 1.1's abstract keeps
+its connections. Its timing views, internal timing and power are new.
 
 .. list-table::
    :header-rows: 1
@@ -319,19 +321,20 @@ power are new.
    * - 1
      - each apodized product rounded to the nearest value
        (t = floor((P + 8) / 16)) instead of truncated
-     - 249 cells: an incrementer of 210 cells in front of the 18 ``term1``
+     - 232 cells: an incrementer of 210 cells in front of the 18 ``term1``
        registers of each channel, near the north edge of every channel
-       column, 39 delay cells for hold ahead of ``term1`` inputs, and two
+       column, 22 delay cells for hold (21 ahead of ``term1`` inputs, one
+       ahead of a scan input of ``u_line``), and two
        input pins moved in the read multiplexer for REVISION 0x02
    * - 2
      - sticky overflow flags OVERFLOW0 and OVERFLOW1 in STATUS bits 4 and 5,
        cleared by writing 1 and by core reset
-     - 27 cells beside the add stage at the slice centre and the register
+     - 28 cells beside the add stage at the slice centre and the register
        port: two new scan flops ``overflow[0]_reg`` and ``overflow[1]_reg``
        on the clock leaves of ``u_psum.add_sum[23]_reg`` and ``[47]_reg``,
-       both in scan chain 3, two buffers that keep drivers within the fanout
-       limit, 22 logic gates and one delay cell for hold; one input pin
-       moved in the read multiplexer for REVISION 0x03
+       both in scan chain 3, three buffers that keep drivers within the
+       fanout limit, 22 logic gates and one delay cell for hold; one input
+       pin moved in the read multiplexer for REVISION 0x03
 
 Revision 2 adds two registers, both in the ``core_clk`` domain and reset by
 ``core_rst_n``. Scan chain 3 holds both and is two flops longer (961 against
@@ -363,13 +366,13 @@ pin a capacitance range, which lengthens chains of small gates more. On
 release 1.1's models the setup arc of ``reg_req`` was 0.143 ns (slow) and
 0.061 ns (fast) longer than with sign-off's copy, and every other arc
 differed by at most 29 ps (``runs/20-view-timing.rst``). These arc
-differences were not measured again on releases 1.2 and 1.3. Inside the
-block, the view sessions of release 1.3 (run 30) read slow setup 1.50, 1.13
-and 0.78 ns and fast hold -0.000, +0.011 and -0.000 ns for the base and the
-two revisions, against sign-off's +1.512, +1.279 and +1.015 ns and +0.020,
-+0.034 and +0.020 ns. The base's and revision 2's fast hold path runs from
-channel 3's gated product register into its truncation register, which is
-clocked 0.22 ns later; with the kit's Liberty it meets hold within half a
-picosecond. In release 1.1 such a gap (0.718 against 0.990 ns on revision 2's
-overflow flag path) came from the Liberty's capacitance ranges. These paths
-lie inside the block and are not part of a model.
+differences were not measured again on releases 1.2 to 1.4. Inside the
+block, the view sessions of release 1.4 (run 32) print slow setup 1.33, 1.32
+and 0.57 ns and fast hold 0.02, 0.03 and 0.03 ns for the base and the two
+revisions, against sign-off's +1.347, +1.339 and +0.874 ns and +0.039,
++0.048 and +0.044 ns. Sign-off's worst setup path of revision 2 is its
+overflow flag path (``u_psum.count[0]_reg`` to ``overflow[1]_reg``), on which
+release 1.1's views read 0.718 ns against sign-off's 0.990 ns, a gap that
+came from the Liberty's capacitance ranges; the view session's own worst
+path of release 1.4 was not printed. These paths lie inside the block and are
+not part of a model.

@@ -487,6 +487,14 @@ function at the ports, the register map and the outline are unchanged. Both
 revisions were made again as ECOs on this base, with their patches applying
 to the new RTL unchanged.
 
+The fourth freeze (release 1.4) holds the register port's front end to one
+performance and one acknowledge of each request across either reset, and
+drives the SRAMs' enable, write and read inputs from registers without a
+reset (interface specification, section Resets). The function at the ports
+outside a reset, the register map and the outline are unchanged. Both
+revisions were made again as ECOs on this base, with their patches applying
+unchanged.
+
 Floorplan
 =========
 

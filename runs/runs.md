@@ -57,3 +57,9 @@
 | 30-release-build, first build | 4d73308 | make signoff: three signoff runs SIGNOFF PASS; own scan shift failed on all three and the bad power case gave no failure line (checks run two at a time under make -j2); stopped during the equivalence proof; signoff run --release on its databases SIGNOFF PASS on all three; make views | +1.512, +1.279, +1.015 | 0 | +0.020, +0.034, +0.020 (fast) | 0 | 0 markers | 784,733, 787,814, 785,143 | 60.48, 60.56, 60.51 mW; databases identical to run 29 |
 | 30-release-build, build of record | 5700158 | make signoff: GDS of all three (databases identical to the first build), three signoff runs SIGNOFF PASS, own scripts pass but the clock report (skew, SRAM lead: pending), make rtl-equiv PASS and its bad case refuted; make exited with an error from the clock report | +1.512, +1.279, +1.015 | 0 | +0.020, +0.034, +0.020 (fast) | 0 | 0 markers | 784,733, 787,814, 785,143 | 60.48, 60.56, 60.51 mW; release 1.3 |
 | 31-clock-balance | scratch, then cb9658f and 7e7668d | trial stage on the release base: balance on extracted wires, GDS; signoff run --only slack, clocks, electrical, size, power passed | +1.478 | 0 | +0.023 (fast) | 0 | not run | about 785,470 (estimated) | skew 0.472 to 0.254 ns; 86 buffers added, 5 removed; 60.74 mW |
+| 32-reset-repair, base A | RTL of 0f273bd, flow of release 1.3 | GDS; signoff run --only slack, clocks, electrical, size, power, ir, placement: clock slew 227 ps failed, the rest passed | +1.331 | 0 | +0.038 (fast) | 0 | not run | 778,877 | 58.90 mW; two carry gates drive one register each over 317 and 357 um |
+| 32-reset-repair, base B | 4f3cf9d | GDS; the same checks passed | +1.429 | 0 | +0.043 (fast) | 0 | not run | 790,102 | 61.93 mW; 9 clock gates moved, 1,228 balance buffers |
+| 32-reset-repair, base C | adbd7c1 (before commit) | GDS; the same checks passed; own clock report skew 0.309 ns | +1.347 | 0 | +0.039 (fast) | 0 | not run | 779,002 | 58.92 mW; 2 clock gates buffered; database identical to the build of record |
+| 32-reset-repair, build of record, base | adbd7c1 | make signoff: GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS, own scripts pass but the clock report (skew 0.309 ns, pending) | +1.347 | 0 | +0.039 (fast) | 0 | 0 markers | 779,002 | 28,664 at synthesis; release 1.4 |
+| 32-reset-repair, build of record, revision 1 | adbd7c1 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS, own scripts pass, make rtl-equiv PASS and its bad case refuted | +1.339 | 0 | +0.048 (fast) | 0 | 0 markers | 781,852 | 232 added, 0 moved |
+| 32-reset-repair, build of record, revision 2 | adbd7c1 | ECO stage, GDS, signoff run SIGNOFF PASS, --release SIGNOFF PASS, own scripts pass | +0.874 | 0 | +0.044 (fast) | 0 | 0 markers | 779,452 | 28 added, 0 moved |
